@@ -46,7 +46,7 @@ ci:
 signoff: final gds handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	for check in check-floorplan check-xprop check-scan check-clocks equiv-final; do \
+	for check in check-floorplan check-resets check-xprop check-scan check-clocks equiv-final; do \
 	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
@@ -87,6 +87,30 @@ check-clocks-bad: $(BUILD)/$(DESIGN)/layout/final.def
 	  echo "clock check passed a 1 ps skew limit"; exit 1; \
 	else \
 	  echo "clock check refused a 1 ps skew limit"; \
+	fi
+
+# Reset ports reach only their synchronizers. Clear and preset arcs are
+# traced, so an asynchronous assertion that reaches synchronous logic shows as
+# a path to a data pin.
+RESET_ENV = LAYOUT_DIR=$(abspath $(BUILD)/$(DESIGN)/checks/resets)
+
+.PHONY: check-resets check-resets-bad
+check-resets: $(SYNTH_NET)
+	@mkdir -p $(BUILD)/$(DESIGN)/checks/resets
+	$(RESET_ENV) NETLIST=$(SYNTH_NET) SDC_FILE=constraints/func.sdc \
+	  openroad -no_init -no_splash -exit scripts/reset_paths.tcl 2>&1 | grep '^resets:'; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# A synchronizer whose output feeds a data pin directly must be refused
+check-resets-bad:
+	@mkdir -p $(BUILD)/$(DESIGN)/checks/resets
+	@if $(RESET_ENV) NETLIST=tests/cases/reset_paths_bad.v SDC_FILE=tests/cases/reset_paths_bad.sdc \
+	  openroad -no_init -no_splash -exit scripts/reset_paths.tcl > $(BUILD)/$(DESIGN)/checks/resets/bad.log 2>&1; then \
+	  echo "reset check passed a synchronizer that feeds a data pin"; exit 1; \
+	elif grep -q '^resets:      reaches u_pcie_side.state_q/D' $(BUILD)/$(DESIGN)/checks/resets/bad.log; then \
+	  echo "reset check refused the synchronizer that feeds a data pin"; \
+	else \
+	  echo "reset check failed for another reason"; cat $(BUILD)/$(DESIGN)/checks/resets/bad.log; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------

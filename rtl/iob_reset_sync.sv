@@ -12,6 +12,8 @@ module iob_reset_sync (
 
   logic meta;
   logic held;
+  logic stage;
+  logic distributed;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -23,7 +25,15 @@ module iob_reset_sync (
     end
   end
 
+  // The assertion of held is asynchronous, so it passes through two more
+  // clocked stages before it reaches any synchronously reset flip-flop. Both
+  // edges of the distributed reset are then timed paths of this clock.
+  always_ff @(posedge clk) begin
+    stage       <= held;
+    distributed <= stage;
+  end
+
   // Test mode hands the reset port straight to the logic
-  assign rst_out_n = test_mode ? rst_in_n : held;
+  assign rst_out_n = test_mode ? rst_in_n : distributed;
 
 endmodule

@@ -38,6 +38,8 @@ step "early sign-off on the placed layout" make early THREADS=$threads
 step "floorplan and scan targets" make check-floorplan
 step "floorplan check fails on a bad input" make check-floorplan-bad
 step "SLVT check fails on a bad input" make check-vt-bad
+step "reset ports reach only their synchronizers" make check-resets
+step "reset path check fails on a bad input" make check-resets-bad
 step "no unknown control output after reset" make check-xprop
 step "reset check fails on a bad input" make check-xprop-bad
 step "scan shift through every chain" make check-scan THREADS=$threads
