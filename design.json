@@ -21,6 +21,7 @@
     "rtl/iob_hdr_decode.sv",
     "rtl/iob_link_ctrl_core.sv",
     "rtl/iob_link_ctrl_pcie.sv",
+    "rtl/iob_np_queue.sv",
     "rtl/iob_pcie_decode.sv",
     "rtl/iob_pcie_fifo.sv",
     "rtl/iob_pcie_rx.sv",

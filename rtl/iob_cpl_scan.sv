@@ -164,7 +164,9 @@ module iob_cpl_scan
     end
   end
 
-  // Lines per completion, less one
+  // Lines per completion, less one. Completions stop at 1 KB whatever the
+  // MPS, because a read starts only with the slots of all its lines free and
+  // a longer completion would hold them too long for full-rate reads.
   logic [5:0] mps_mask;
 
   always_comb begin
@@ -172,9 +174,7 @@ module iob_cpl_scan
       3'd0:    mps_mask = 6'b000001;
       3'd1:    mps_mask = 6'b000011;
       3'd2:    mps_mask = 6'b000111;
-      3'd3:    mps_mask = 6'b001111;
-      3'd4:    mps_mask = 6'b011111;
-      default: mps_mask = 6'b111111;
+      default: mps_mask = 6'b001111;
     endcase
   end
 

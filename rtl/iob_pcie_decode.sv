@@ -37,6 +37,7 @@ module iob_pcie_decode
   output logic                       s2_is_cfgwr,
   output logic                       s2_is_mrdlk,
   output logic                       s2_is_dropped,
+  output logic                       s2_is_np,
   output logic                       s2_ep,
   output logic                       s2_mapped,
   output logic [WINDOWS-1:0]         s2_win_select,
@@ -48,6 +49,7 @@ module iob_pcie_decode
   output logic                       s2_single_dw,
   output logic                       s2_extra_line,
   output logic [5:0]                 s2_last_line,
+  output logic [5:0]                 s2_lines_m1,
   output logic [3:0]                 s2_last_dw,
   output logic [11:0]                s2_first_byte,
   output logic [12:0]                s2_end_byte,
@@ -75,6 +77,7 @@ module iob_pcie_decode
     logic               is_cfgwr;
     logic               is_mrdlk;
     logic               is_dropped;
+    logic               is_np;
     logic               ep;
     logic               mapped;
     logic [WINDOWS-1:0] win_select;
@@ -86,6 +89,7 @@ module iob_pcie_decode
     logic               single_dw;
     logic               extra_line;
     logic [5:0]         last_line;
+    logic [5:0]         lines_m1;
     logic [3:0]         last_dw;
     logic [11:0]        first_byte;
     logic [12:0]        end_byte;
@@ -152,6 +156,26 @@ module iob_pcie_decode
   assign info.page   = page[47:12];
   assign info.mapped = hit && !cross_4k;
   assign info.shift  = info.is_mwr ? info.dw_addr[5:2] : 4'd0;
+
+  // Every TLP that is answered with a completion
+  assign info.is_np = !info.is_mwr && !info.is_dropped;
+
+  // ---------------------------------------------------------------------------
+  // Lines of a read
+  // ---------------------------------------------------------------------------
+
+  // Lines touched less one, for the slot check in the split engine. The sum
+  // runs beside the decoder's own, so that check needs no subtraction. Only
+  // requests within 4 KB use it.
+  tlp_dw0_t   dw0;
+  logic [9:0] length_m1;
+  logic [9:0] span_dw;
+
+  assign dw0       = tlp_dw0_t'(head_hdr[31:0]);
+  assign length_m1 = dw0.length - 10'd1;
+  assign span_dw   = {6'd0, info.dw_addr[5:2]} + length_m1;
+
+  assign info.lines_m1 = span_dw[9:4];
 
   // ---------------------------------------------------------------------------
   // Payload rotate
@@ -238,6 +262,7 @@ module iob_pcie_decode
   assign s2_is_cfgwr     = info_q.is_cfgwr;
   assign s2_is_mrdlk     = info_q.is_mrdlk;
   assign s2_is_dropped   = info_q.is_dropped;
+  assign s2_is_np        = info_q.is_np;
   assign s2_ep           = info_q.ep;
   assign s2_mapped       = info_q.mapped;
   assign s2_win_select   = info_q.win_select;
@@ -249,6 +274,7 @@ module iob_pcie_decode
   assign s2_single_dw    = info_q.single_dw;
   assign s2_extra_line   = info_q.extra_line;
   assign s2_last_line    = info_q.last_line;
+  assign s2_lines_m1     = info_q.lines_m1;
   assign s2_last_dw      = info_q.last_dw;
   assign s2_first_byte   = info_q.first_byte;
   assign s2_end_byte     = info_q.end_byte;

@@ -3,7 +3,9 @@
 // Inbound stream input register and skid entry
 // -----------------------------------------------------------------------------
 
-module iob_pcie_rx (
+module iob_pcie_rx
+  import iob_pkg::*;
+(
   input  logic         clk,
   input  logic         srst_n,
   input  logic         cg_test,
@@ -24,6 +26,7 @@ module iob_pcie_rx (
   output logic [511:0] head_data,
   input  logic         head_take,
 
+  output logic         np_arrive,
   output logic         quiet
 );
 
@@ -141,5 +144,25 @@ module iob_pcie_rx (
   assign head_data = head_beat[511:0];
 
   assign quiet = !ready_q && !in_full && !skid_valid_q;
+
+  // ---------------------------------------------------------------------------
+  // Non-posted arrivals
+  // ---------------------------------------------------------------------------
+
+  // Every TLP but MWr, messages and completions, as the decoder classes them
+  tlp_dw0_t in_dw0;
+  logic     in_sop;
+  logic     in_mwr;
+  logic     in_dropped;
+
+  assign in_dw0 = tlp_dw0_t'(in_beat[512 +: 32]);
+  assign in_sop = in_beat[BEAT_W-1];
+
+  assign in_mwr     = !in_dw0.fmt[2] && in_dw0.fmt[1] && (in_dw0.typ == TYPE_MEM);
+  assign in_dropped = !in_dw0.fmt[2]
+                   && ((in_dw0.fmt[0] && (in_dw0.typ[4:3] == 2'b10))
+                    || (!in_dw0.fmt[0] && (in_dw0.typ[4:1] == TYPE_CPL[4:1])));
+
+  assign np_arrive = in_valid_q && in_ready_q && in_sop && !in_mwr && !in_dropped;
 
 endmodule

@@ -15,6 +15,7 @@ module iob_pcie_side
   // Inbound TLP stream
   input  logic               rx_valid,
   output logic               rx_ready,
+  output logic               rx_np_ready,
   input  logic               rx_sop,
   input  logic               rx_eop,
   input  logic [127:0]       rx_hdr,
@@ -70,6 +71,7 @@ module iob_pcie_side
   logic [127:0] head_hdr;
   logic [511:0] head_data;
   logic         head_take;
+  logic         np_arrive;
   logic         rx_quiet;
 
   iob_pcie_rx u_rx (
@@ -89,6 +91,7 @@ module iob_pcie_side
     .head_hdr   (head_hdr),
     .head_data  (head_data),
     .head_take  (head_take),
+    .np_arrive  (np_arrive),
     .quiet      (rx_quiet)
   );
 
@@ -151,6 +154,7 @@ module iob_pcie_side
   logic               s2_is_cfgwr;
   logic               s2_is_mrdlk;
   logic               s2_is_dropped;
+  logic               s2_is_np;
   logic               s2_ep;
   logic               s2_mapped;
   logic [WINDOWS-1:0] s2_win_select;
@@ -162,6 +166,7 @@ module iob_pcie_side
   logic               s2_single_dw;
   logic               s2_extra_line;
   logic [5:0]         s2_last_line;
+  logic [5:0]         s2_lines_m1;
   logic [3:0]         s2_last_dw;
   logic [11:0]        s2_first_byte;
   logic [12:0]        s2_end_byte;
@@ -202,6 +207,7 @@ module iob_pcie_side
     .s2_is_cfgwr     (s2_is_cfgwr),
     .s2_is_mrdlk     (s2_is_mrdlk),
     .s2_is_dropped   (s2_is_dropped),
+    .s2_is_np        (s2_is_np),
     .s2_ep           (s2_ep),
     .s2_mapped       (s2_mapped),
     .s2_win_select   (s2_win_select),
@@ -213,6 +219,7 @@ module iob_pcie_side
     .s2_single_dw    (s2_single_dw),
     .s2_extra_line   (s2_extra_line),
     .s2_last_line    (s2_last_line),
+    .s2_lines_m1     (s2_lines_m1),
     .s2_last_dw      (s2_last_dw),
     .s2_first_byte   (s2_first_byte),
     .s2_end_byte     (s2_end_byte),
@@ -228,6 +235,156 @@ module iob_pcie_side
     .s2_th           (s2_th),
     .s2_ph           (s2_ph)
   );
+
+  // ---------------------------------------------------------------------------
+  // Window translation
+  // ---------------------------------------------------------------------------
+
+  logic [47:12]      s2_chi_page;
+  logic [NODE_W-1:0] s2_tgt_id;
+  logic [3:0]        s2_mem_attr;
+  logic              s2_snp_attr;
+
+  iob_attr_translate u_attr_translate (
+    .win_select (s2_win_select),
+    .page       (s2_page),
+    .ns         (s2_ns),
+    .win_offset (win_offset),
+    .win_target (win_target),
+    .chi_page   (s2_chi_page),
+    .tgt_id     (s2_tgt_id),
+    .mem_attr   (s2_mem_attr),
+    .snp_attr   (s2_snp_attr)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Non-posted queue
+  // ---------------------------------------------------------------------------
+
+  logic                s2_read;
+  logic                s2_cfg_write;
+  logic                s2_ur_bytes;
+  logic                s2_np_valid;
+  logic                s2_post_valid;
+  logic                s2_np_pop;
+  logic                s2_split_pop;
+  logic                np_leave;
+  logic                np_start;
+  logic [CSLOT_W:0]    cslot_avail;
+  logic                queue_valid;
+  logic                queue_read;
+  logic                queue_fits;
+  logic [47:12]        queue_chi_page;
+  logic [NODE_W-1:0]   queue_tgt_id;
+  logic [3:0]          queue_mem_attr;
+  logic                queue_snp_attr;
+  logic [5:0]          queue_last_line;
+  logic                queue_cfgrd;
+  logic                queue_cfgwr;
+  logic                queue_ur_bytes;
+  logic [15:0]         queue_completer_id;
+  logic [15:0]         queue_requester_id;
+  logic [7:0]          queue_tag;
+  logic                queue_t8;
+  logic                queue_t9;
+  logic [2:0]          queue_tc;
+  logic                queue_ro;
+  logic                queue_ns;
+  logic                queue_ido;
+  logic [11:0]         queue_first_byte;
+  logic [12:0]         queue_end_byte;
+  logic [10:0]         queue_end_dw;
+  logic [31:0]         queue_data;
+  logic                np_quiet;
+
+  // A poisoned configuration write is answered with UR and not applied
+  assign s2_read      = s2_is_mrd && s2_mapped;
+  assign s2_cfg_write = s2_is_cfgwr && !s2_ep;
+  assign s2_ur_bytes  = s2_is_mrd || s2_is_mrdlk;
+
+  iob_np_queue #(
+    .DEPTH (NP_DEPTH)
+  ) u_np_queue (
+    .clk               (clk),
+    .srst_n            (srst_n),
+    .cg_test           (cg_test),
+    .traffic_en        (traffic_en),
+    .np_arrive         (np_arrive),
+    .np_ready          (rx_np_ready),
+    .s2_valid          (s2_valid),
+    .s2_sop            (s2_sop),
+    .s2_eop            (s2_eop),
+    .s2_is_np          (s2_is_np),
+    .s2_np_valid       (s2_np_valid),
+    .s2_post_valid     (s2_post_valid),
+    .s2_np_pop         (s2_np_pop),
+    .leave             (np_leave),
+    .s2_read           (s2_read),
+    .s2_lines_m1       (s2_lines_m1),
+    .s2_chi_page       (s2_chi_page),
+    .s2_tgt_id         (s2_tgt_id),
+    .s2_mem_attr       (s2_mem_attr),
+    .s2_snp_attr       (s2_snp_attr),
+    .s2_last_line      (s2_last_line),
+    .s2_cfgrd          (s2_is_cfgrd),
+    .s2_cfgwr          (s2_cfg_write),
+    .s2_ur_bytes       (s2_ur_bytes),
+    .s2_completer_id   (completer_id),
+    .s2_requester_id   (s2_requester_id),
+    .s2_tag            (s2_tag),
+    .s2_t8             (s2_t8),
+    .s2_t9             (s2_t9),
+    .s2_tc             (s2_tc),
+    .s2_ro             (s2_ro),
+    .s2_ns             (s2_ns),
+    .s2_ido            (s2_ido),
+    .s2_first_byte     (s2_first_byte),
+    .s2_end_byte       (s2_end_byte),
+    .s2_end_dw         (s2_end_dw),
+    .s2_reg_data       (reg_rd_data),
+    .cslot_avail       (cslot_avail),
+    .start             (np_start),
+    .head_valid        (queue_valid),
+    .head_read         (queue_read),
+    .head_fits         (queue_fits),
+    .head_chi_page     (queue_chi_page),
+    .head_tgt_id       (queue_tgt_id),
+    .head_mem_attr     (queue_mem_attr),
+    .head_snp_attr     (queue_snp_attr),
+    .head_last_line    (queue_last_line),
+    .head_cfgrd        (queue_cfgrd),
+    .head_cfgwr        (queue_cfgwr),
+    .head_ur_bytes     (queue_ur_bytes),
+    .head_completer_id (queue_completer_id),
+    .head_requester_id (queue_requester_id),
+    .head_tag          (queue_tag),
+    .head_t8           (queue_t8),
+    .head_t9           (queue_t9),
+    .head_tc           (queue_tc),
+    .head_ro           (queue_ro),
+    .head_ns           (queue_ns),
+    .head_ido          (queue_ido),
+    .head_first_byte   (queue_first_byte),
+    .head_end_byte     (queue_end_byte),
+    .head_end_dw       (queue_end_dw),
+    .head_data         (queue_data),
+    .quiet             (np_quiet)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Register access
+  // ---------------------------------------------------------------------------
+
+  // Configuration requests act on the registers as they leave the decoder,
+  // in stream order. The next header is held back for a cycle after a
+  // write, since its window match would see the old values.
+  assign reg_wr_en   = np_leave && s2_cfg_write;
+  assign reg_index   = s2_dw_addr;
+  assign reg_wr_data = s2_data[31:0];
+  assign reg_wr_be   = s2_first_be;
+
+  assign s2_pop   = s2_split_pop || s2_np_pop;
+  assign s2_block = reg_wr_en;
 
   // ---------------------------------------------------------------------------
   // Split engine
@@ -262,19 +419,13 @@ module iob_pcie_side
     .xing_srst_n       (xing_srst_n),
     .cg_test           (cg_test),
     .core_lost         (core_lost),
-    .s2_valid          (s2_valid),
+    .s2_valid          (s2_post_valid),
     .s2_eop            (s2_eop),
     .s2_data           (s2_data),
-    .s2_is_mrd         (s2_is_mrd),
     .s2_is_mwr         (s2_is_mwr),
-    .s2_is_cfgrd       (s2_is_cfgrd),
-    .s2_is_cfgwr       (s2_is_cfgwr),
-    .s2_is_mrdlk       (s2_is_mrdlk),
     .s2_is_dropped     (s2_is_dropped),
     .s2_ep             (s2_ep),
     .s2_mapped         (s2_mapped),
-    .s2_win_select     (s2_win_select),
-    .s2_page           (s2_page),
     .s2_dw_addr        (s2_dw_addr),
     .s2_shift          (s2_shift),
     .s2_first_be       (s2_first_be),
@@ -283,21 +434,55 @@ module iob_pcie_side
     .s2_extra_line     (s2_extra_line),
     .s2_last_line      (s2_last_line),
     .s2_last_dw        (s2_last_dw),
-    .s2_first_byte     (s2_first_byte),
-    .s2_end_byte       (s2_end_byte),
-    .s2_end_dw         (s2_end_dw),
+    .s2_ro             (s2_ro),
+    .s2_chi_page       (s2_chi_page),
+    .s2_tgt_id         (s2_tgt_id),
+    .s2_mem_attr       (s2_mem_attr),
+    .s2_snp_attr       (s2_snp_attr),
+    .s2_pop            (s2_split_pop),
+    .s2_np_valid       (s2_np_valid),
+    .s2_read           (s2_read),
+    .s2_lines_m1       (s2_lines_m1),
+    .s2_cfgrd          (s2_is_cfgrd),
+    .s2_cfgwr          (s2_cfg_write),
+    .s2_ur_bytes       (s2_ur_bytes),
+    .s2_completer_id   (completer_id),
     .s2_requester_id   (s2_requester_id),
     .s2_tag            (s2_tag),
     .s2_t8             (s2_t8),
     .s2_t9             (s2_t9),
     .s2_tc             (s2_tc),
-    .s2_ro             (s2_ro),
     .s2_ns             (s2_ns),
     .s2_ido            (s2_ido),
-    .s2_pop            (s2_pop),
-    .s2_block          (s2_block),
-    .win_offset        (win_offset),
-    .win_target        (win_target),
+    .s2_first_byte     (s2_first_byte),
+    .s2_end_byte       (s2_end_byte),
+    .s2_end_dw         (s2_end_dw),
+    .s2_reg_data       (reg_rd_data),
+    .head_valid        (queue_valid),
+    .head_read         (queue_read),
+    .head_fits         (queue_fits),
+    .head_chi_page     (queue_chi_page),
+    .head_tgt_id       (queue_tgt_id),
+    .head_mem_attr     (queue_mem_attr),
+    .head_snp_attr     (queue_snp_attr),
+    .head_last_line    (queue_last_line),
+    .head_cfgrd        (queue_cfgrd),
+    .head_cfgwr        (queue_cfgwr),
+    .head_ur_bytes     (queue_ur_bytes),
+    .head_completer_id (queue_completer_id),
+    .head_requester_id (queue_requester_id),
+    .head_tag          (queue_tag),
+    .head_t8           (queue_t8),
+    .head_t9           (queue_t9),
+    .head_tc           (queue_tc),
+    .head_ro           (queue_ro),
+    .head_ns           (queue_ns),
+    .head_ido          (queue_ido),
+    .head_first_byte   (queue_first_byte),
+    .head_end_byte     (queue_end_byte),
+    .head_end_dw       (queue_end_dw),
+    .head_data         (queue_data),
+    .np_start          (np_start),
     .req_push          (req_push),
     .req_line          (req_line),
     .req_full          (req_full),
@@ -307,6 +492,7 @@ module iob_pcie_side
     .wbuf_wbe          (wbuf_wbe),
     .wslot_free_ptr    (wslot_free_ptr),
     .cslot_free_ptr    (cslot_free),
+    .cslot_avail       (cslot_avail),
     .desc_push         (desc_push),
     .desc_full         (desc_full),
     .desc_read         (desc_read),
@@ -327,12 +513,6 @@ module iob_pcie_side
     .desc_end_dw       (desc_end_dw),
     .desc_last_line    (desc_last_line),
     .desc_data         (desc_data),
-    .reg_wr_en         (reg_wr_en),
-    .reg_index         (reg_index),
-    .reg_wr_data       (reg_wr_data),
-    .reg_wr_be         (reg_wr_be),
-    .reg_rd_data       (reg_rd_data),
-    .completer_id      (completer_id),
     .unmapped_drop     (unmapped_drop),
     .poisoned_drop     (poisoned_drop),
     .quiet             (split_quiet)
@@ -490,8 +670,8 @@ module iob_pcie_side
   // Core-side loss
   // ---------------------------------------------------------------------------
 
-  // Done once nothing can move: no beat can arrive, and every descriptor has
-  // been answered.
+  // Done once nothing can move: no beat can arrive, no request waits, and
+  // every descriptor has been answered.
   logic abort_done_q;
 
   always_ff @(posedge clk) begin
@@ -499,7 +679,8 @@ module iob_pcie_side
       abort_done_q <= 1'b0;
     end else begin
       abort_done_q <= core_lost
-                   && (abort_done_q || (rx_quiet && !s2_valid && split_quiet && scan_quiet && build_quiet));
+                   && (abort_done_q
+                    || (rx_quiet && !s2_valid && np_quiet && split_quiet && scan_quiet && build_quiet));
     end
   end
 

@@ -16,6 +16,7 @@ package iob_pkg;
   localparam int CSLOTS         = 128;
   localparam int CSLOT_W        = 7;
   localparam int REQ_FIFO_DEPTH = 16;
+  localparam int NP_DEPTH       = 4;
   localparam int NODE_W         = 11;
   localparam int TXN_W          = 12;
   localparam int CHI_ADDR_W     = 48;

@@ -12,20 +12,14 @@ module iob_split
   input  logic                            cg_test,
   input  logic                            core_lost,
 
-  // Decoded beat
+  // Posted beat at the decoder output
   input  logic                            s2_valid,
   input  logic                            s2_eop,
   input  logic [511:0]                    s2_data,
-  input  logic                            s2_is_mrd,
   input  logic                            s2_is_mwr,
-  input  logic                            s2_is_cfgrd,
-  input  logic                            s2_is_cfgwr,
-  input  logic                            s2_is_mrdlk,
   input  logic                            s2_is_dropped,
   input  logic                            s2_ep,
   input  logic                            s2_mapped,
-  input  logic [WINDOWS-1:0]              s2_win_select,
-  input  logic [47:12]                    s2_page,
   input  logic [11:2]                     s2_dw_addr,
   input  logic [3:0]                      s2_shift,
   input  logic [3:0]                      s2_first_be,
@@ -34,23 +28,59 @@ module iob_split
   input  logic                            s2_extra_line,
   input  logic [5:0]                      s2_last_line,
   input  logic [3:0]                      s2_last_dw,
-  input  logic [11:0]                     s2_first_byte,
-  input  logic [12:0]                     s2_end_byte,
-  input  logic [10:0]                     s2_end_dw,
+  input  logic                            s2_ro,
+  input  logic [47:12]                    s2_chi_page,
+  input  logic [NODE_W-1:0]               s2_tgt_id,
+  input  logic [3:0]                      s2_mem_attr,
+  input  logic                            s2_snp_attr,
+  output logic                            s2_pop,
+
+  // Non-posted request at the decoder output
+  input  logic                            s2_np_valid,
+  input  logic                            s2_read,
+  input  logic [5:0]                      s2_lines_m1,
+  input  logic                            s2_cfgrd,
+  input  logic                            s2_cfgwr,
+  input  logic                            s2_ur_bytes,
+  input  logic [15:0]                     s2_completer_id,
   input  logic [15:0]                     s2_requester_id,
   input  logic [7:0]                      s2_tag,
   input  logic                            s2_t8,
   input  logic                            s2_t9,
   input  logic [2:0]                      s2_tc,
-  input  logic                            s2_ro,
   input  logic                            s2_ns,
   input  logic                            s2_ido,
-  output logic                            s2_pop,
-  output logic                            s2_block,
+  input  logic [11:0]                     s2_first_byte,
+  input  logic [12:0]                     s2_end_byte,
+  input  logic [10:0]                     s2_end_dw,
+  input  logic [31:0]                     s2_reg_data,
 
-  // Windows
-  input  logic [WINDOWS-1:0][47:12]       win_offset,
-  input  logic [WINDOWS-1:0][NODE_W-1:0]  win_target,
+  // Non-posted queue head
+  input  logic                            head_valid,
+  input  logic                            head_read,
+  input  logic                            head_fits,
+  input  logic [47:12]                    head_chi_page,
+  input  logic [NODE_W-1:0]               head_tgt_id,
+  input  logic [3:0]                      head_mem_attr,
+  input  logic                            head_snp_attr,
+  input  logic [5:0]                      head_last_line,
+  input  logic                            head_cfgrd,
+  input  logic                            head_cfgwr,
+  input  logic                            head_ur_bytes,
+  input  logic [15:0]                     head_completer_id,
+  input  logic [15:0]                     head_requester_id,
+  input  logic [7:0]                      head_tag,
+  input  logic                            head_t8,
+  input  logic                            head_t9,
+  input  logic [2:0]                      head_tc,
+  input  logic                            head_ro,
+  input  logic                            head_ns,
+  input  logic                            head_ido,
+  input  logic [11:0]                     head_first_byte,
+  input  logic [12:0]                     head_end_byte,
+  input  logic [10:0]                     head_end_dw,
+  input  logic [31:0]                     head_data,
+  output logic                            np_start,
 
   // Request FIFO
   output logic                            req_push,
@@ -66,6 +96,7 @@ module iob_split
 
   // Completion slots
   input  logic [CSLOT_W:0]                cslot_free_ptr,
+  output logic [CSLOT_W:0]                cslot_avail,
 
   // Completion descriptors
   output logic                            desc_push,
@@ -89,13 +120,7 @@ module iob_split
   output logic [5:0]                      desc_last_line,
   output logic [31:0]                     desc_data,
 
-  // Registers
-  output logic                            reg_wr_en,
-  output logic [9:0]                      reg_index,
-  output logic [31:0]                     reg_wr_data,
-  output logic [3:0]                      reg_wr_be,
-  input  logic [31:0]                     reg_rd_data,
-  input  logic [15:0]                     completer_id,
+  // Drop counts
   output logic                            unmapped_drop,
   output logic                            poisoned_drop,
 
@@ -127,49 +152,82 @@ module iob_split
   logic              ro_q;
 
   // ---------------------------------------------------------------------------
-  // Window translation
+  // Slot rings
   // ---------------------------------------------------------------------------
 
-  logic [47:12]      translated_page;
-  logic [NODE_W-1:0] translated_tgt;
-  logic [3:0]        translated_mem_attr;
-  logic              translated_snp_attr;
+  logic [WSLOT_W:0] wslot_alloc_q;
+  logic [WSLOT_W:0] wslot_free_q;
+  logic [CSLOT_W:0] cslot_alloc_q;
+  logic [CSLOT_W:0] cslot_free_q;
+  logic [CSLOT_W:0] cslot_avail_q;
+  logic [WSLOT_W:0] wslot_used;
+  logic             wslot_ok;
 
-  iob_attr_translate u_attr_translate (
-    .win_select (s2_win_select),
-    .page       (s2_page),
-    .ns         (s2_ns),
-    .win_offset (win_offset),
-    .win_target (win_target),
-    .chi_page   (translated_page),
-    .tgt_id     (translated_tgt),
-    .mem_attr   (translated_mem_attr),
-    .snp_attr   (translated_snp_attr)
-  );
+  // The free pointers are registered first. Their age only understates the
+  // free slots.
+  always_ff @(posedge clk) begin
+    if (!xing_rst_n) begin
+      wslot_free_q <= '0;
+      cslot_free_q <= '0;
+    end else begin
+      wslot_free_q <= wslot_free_ptr;
+      cslot_free_q <= cslot_free_ptr;
+    end
+  end
+
+  assign wslot_used = wslot_alloc_q - wslot_free_q;
+  assign wslot_ok   = !wslot_used[WSLOT_W];
 
   // ---------------------------------------------------------------------------
-  // Request class
+  // Start decision
   // ---------------------------------------------------------------------------
 
-  logic new_tlp;
-  logic mapped_read;
+  // The queue head is older than any posted TLP at the decoder output, so it
+  // goes first when it can start and is passed while it cannot. A read starts
+  // only when the slots of all its lines are free, so it never waits for one
+  // later. A non-posted request at the decoder output starts there only when
+  // nothing is queued.
+  logic s3_valid_q;
+  logic out_ok;
+  logic head_lines;
+  logic head_go;
+  logic s2_fits;
+  logic s2_lines;
+  logic bypass_go;
+  logic np_go;
+  logic np_read;
+  logic post_go;
   logic mapped_write;
-  logic poisoned;
-  logic config_write;
-  logic needs_desc;
+  logic write_start;
+  logic read_start;
   logic start_lines;
   logic next_lines;
+  logic handle;
   logic lost_cut;
 
-  assign new_tlp      = s2_valid && !busy_q;
-  assign mapped_read  = s2_is_mrd && s2_mapped;
-  assign mapped_write = s2_is_mwr && s2_mapped && !s2_ep;
-  assign poisoned     = s2_is_mwr && s2_ep;
-  assign config_write = s2_is_cfgwr && !s2_ep;
-  assign needs_desc   = !s2_is_mwr && !s2_is_dropped;
+  assign out_ok = !s3_valid_q || !req_full;
 
-  assign start_lines = new_tlp && (mapped_read || mapped_write) && !core_lost;
+  assign head_lines = head_read && !core_lost;
+  assign head_go    = head_valid && !busy_q && !desc_full && (!head_lines || (head_fits && out_ok));
+
+  assign s2_fits   = cslot_avail_q > {2'b00, s2_lines_m1};
+  assign s2_lines  = s2_read && !core_lost;
+  assign bypass_go = s2_np_valid && !head_valid && !busy_q && !desc_full
+                  && (!s2_lines || (s2_fits && out_ok));
+
+  assign np_go   = head_go || bypass_go;
+  assign np_read = head_valid ? head_read : s2_read;
+  assign post_go = s2_valid && !busy_q && !head_go;
+
+  assign mapped_write = s2_is_mwr && s2_mapped && !s2_ep;
+
+  assign write_start = post_go && mapped_write && !core_lost;
+  assign read_start  = (head_go && head_lines) || (bypass_go && s2_lines);
+  assign start_lines = write_start || read_start;
   assign next_lines  = busy_q && !drop_q && !core_lost;
+
+  // A posted TLP without lines is dropped and counted
+  assign handle = post_go && !write_start;
 
   // A lost core side ends the request in progress, and a write whose
   // remaining beats are still to come drops them.
@@ -179,8 +237,10 @@ module iob_split
   // Line fields
   // ---------------------------------------------------------------------------
 
+  logic              from_head;
   logic              write;
   logic [5:0]        line;
+  logic [5:0]        start_last_line;
   logic              last;
   logic              uses_beat;
   logic [3:0]        first_dw;
@@ -188,85 +248,84 @@ module iob_split
   logic [3:0]        first_be;
   logic [3:0]        last_be;
   logic [3:0]        shift;
+  logic [47:12]      start_page;
+  logic [NODE_W-1:0] start_tgt;
+  logic [3:0]        start_mem_attr;
+  logic              start_snp_attr;
+  logic              start_ro;
   logic [47:12]      chi_page;
 
-  assign write = busy_q ? write_q : s2_is_mwr;
-  assign line  = busy_q ? line_q : s2_dw_addr[11:6];
-  assign last  = line == (busy_q ? last_line_q : s2_last_line);
+  // A read from the decoder output takes the fields of a posted write
+  assign from_head = head_go && head_lines;
 
-  // The last line of a write with an extra line takes only carried bytes
-  assign uses_beat = !busy_q || (write_q && !(last && extra_q));
+  assign write = busy_q ? write_q : write_start;
 
-  assign first_dw = busy_q ? 4'd0 : s2_dw_addr[5:2];
-  assign first_be = busy_q ? 4'hF : s2_first_be;
-  assign shift    = busy_q ? shift_q : s2_shift;
-  assign chi_page = busy_q ? page_q : translated_page;
+  assign start_last_line = from_head ? head_last_line : s2_last_line;
+  assign start_page      = from_head ? head_chi_page : s2_chi_page;
+  assign start_tgt       = from_head ? head_tgt_id : s2_tgt_id;
+  assign start_mem_attr  = from_head ? head_mem_attr : s2_mem_attr;
+  assign start_snp_attr  = from_head ? head_snp_attr : s2_snp_attr;
+  assign start_ro        = from_head ? head_ro : s2_ro;
 
   always_comb begin
-    last_dw = 4'hF;
-    last_be = 4'hF;
-    if (last) begin
-      if (busy_q) begin
-        last_dw = last_dw_q;
-        last_be = last_be_q;
-      end else begin
-        last_dw = s2_last_dw;
-        last_be = s2_single_dw ? 4'hF : s2_last_be;
+    if (busy_q) begin
+      line = line_q;
+    end else if (from_head) begin
+      line = head_first_byte[11:6];
+    end else begin
+      line = s2_dw_addr[11:6];
+    end
+  end
+
+  assign last     = line == (busy_q ? last_line_q : start_last_line);
+  assign shift    = busy_q ? shift_q : s2_shift;
+  assign chi_page = busy_q ? page_q : start_page;
+
+  // The last line of a write with an extra line takes only carried bytes
+  assign uses_beat = busy_q ? (write_q && !(last && extra_q)) : write_start;
+
+  // Read lines read the whole line
+  always_comb begin
+    first_dw = 4'd0;
+    first_be = 4'hF;
+    last_dw  = 4'hF;
+    last_be  = 4'hF;
+    if (write) begin
+      if (!busy_q) begin
+        first_dw = s2_dw_addr[5:2];
+        first_be = s2_first_be;
+      end
+      if (last) begin
+        if (busy_q) begin
+          last_dw = last_dw_q;
+          last_be = last_be_q;
+        end else begin
+          last_dw = s2_last_dw;
+          last_be = s2_single_dw ? 4'hF : s2_last_be;
+        end
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Slot rings
-  // ---------------------------------------------------------------------------
-
-  logic [WSLOT_W:0] wslot_alloc_q;
-  logic [WSLOT_W:0] wslot_free_q;
-  logic [CSLOT_W:0] cslot_alloc_q;
-  logic [WSLOT_W:0] wslot_used;
-  logic [CSLOT_W:0] cslot_used;
-  logic             slot_ok;
-
-  // The free pointer is registered first. Its age only understates the free
-  // slots.
-  always_ff @(posedge clk) begin
-    if (!xing_rst_n) begin
-      wslot_free_q <= '0;
-    end else begin
-      wslot_free_q <= wslot_free_ptr;
-    end
-  end
-
-  assign wslot_used = wslot_alloc_q - wslot_free_q;
-  assign cslot_used = cslot_alloc_q - cslot_free_ptr;
-  assign slot_ok    = write ? !wslot_used[WSLOT_W] : !cslot_used[CSLOT_W];
-
-  // ---------------------------------------------------------------------------
   // Issue decision
   // ---------------------------------------------------------------------------
 
-  logic s3_valid_q;
-  logic out_ok;
+  logic first_write;
+  logic next_emit;
   logic emit;
-  logic single;
-  logic handle;
   logic drop_beat;
   logic load;
 
-  assign out_ok = !s3_valid_q || !req_full;
+  assign first_write = write_start && wslot_ok && out_ok;
+  assign next_emit   = next_lines && (!uses_beat || s2_valid) && (!write_q || wslot_ok) && out_ok;
+  assign emit        = read_start || first_write || next_emit;
 
-  assign emit = (start_lines || next_lines)
-             && (!uses_beat || s2_valid)
-             && slot_ok
-             && out_ok
-             && (!start_lines || s2_is_mwr || !desc_full);
-
-  assign single    = new_tlp && !start_lines;
-  assign handle    = single && (!needs_desc || !desc_full);
   assign drop_beat = busy_q && drop_q && s2_valid;
 
-  assign s2_pop   = handle || (emit && uses_beat) || drop_beat;
-  assign s2_block = handle && config_write;
+  // Reads take no beat, so the pop leaves their start out
+  assign s2_pop   = handle || ((first_write || next_emit) && uses_beat) || drop_beat;
+  assign np_start = np_go;
 
   assign load = emit;
 
@@ -283,9 +342,7 @@ module iob_split
       busy_q <= !eop_seen_q;
       drop_q <= 1'b1;
     end else if (emit) begin
-      if (uses_beat) begin
-        eop_seen_q <= s2_eop;
-      end
+      eop_seen_q <= !uses_beat || s2_eop;
       if (!last) begin
         busy_q <= 1'b1;
         drop_q <= 1'b0;
@@ -311,17 +368,17 @@ module iob_split
 
   always_ff @(posedge clk) begin
     if (start_lines) begin
-      write_q     <= s2_is_mwr;
+      write_q     <= write_start;
       extra_q     <= s2_extra_line;
-      last_line_q <= s2_last_line;
+      last_line_q <= start_last_line;
       last_dw_q   <= s2_last_dw;
       last_be_q   <= s2_last_be;
       shift_q     <= s2_shift;
-      page_q      <= translated_page;
-      tgt_q       <= translated_tgt;
-      mem_attr_q  <= translated_mem_attr;
-      snp_attr_q  <= translated_snp_attr;
-      ro_q        <= s2_ro;
+      page_q      <= start_page;
+      tgt_q       <= start_tgt;
+      mem_attr_q  <= start_mem_attr;
+      snp_attr_q  <= start_snp_attr;
+      ro_q        <= start_ro;
     end
   end
 
@@ -342,6 +399,38 @@ module iob_split
     end
   end
 
+  // Free completion slots, kept as a register so that every slot check is a
+  // compare of flops. Each count is one adder: the 128 slots flip the top
+  // bit, and a line taken now drops the carry in.
+  logic [CSLOT_W:0] cslot_left;
+  logic [CSLOT_W:0] cslot_left_taken;
+
+  assign cslot_left       = (cslot_free_q - cslot_alloc_q) ^ (CSLOT_W + 1)'(CSLOTS);
+  assign cslot_left_taken = (cslot_free_q + ~cslot_alloc_q) ^ (CSLOT_W + 1)'(CSLOTS);
+
+  always_ff @(posedge clk) begin
+    if (!xing_rst_n) begin
+      cslot_avail_q <= (CSLOT_W + 1)'(CSLOTS);
+    end else if (load && !write) begin
+      cslot_avail_q <= cslot_left_taken;
+    end else begin
+      cslot_avail_q <= cslot_left;
+    end
+  end
+
+  assign cslot_avail = cslot_avail_q;
+
+  // A read line must never take a slot that the builder has not yet freed
+  logic [CSLOT_W:0] cslot_used;
+
+  assign cslot_used = cslot_alloc_q - cslot_free_ptr;
+
+  always_ff @(posedge clk) begin
+    if (xing_rst_n && load && !write) begin
+      assert (!cslot_used[CSLOT_W]);
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Line request register
   // ---------------------------------------------------------------------------
@@ -352,11 +441,11 @@ module iob_split
   always_comb begin
     next_line           = '0;
     next_line.write     = write;
-    next_line.ro        = busy_q ? ro_q : s2_ro;
+    next_line.ro        = busy_q ? ro_q : start_ro;
     next_line.line_addr = {chi_page, line};
-    next_line.tgt_id    = busy_q ? tgt_q : translated_tgt;
-    next_line.mem_attr  = busy_q ? mem_attr_q : translated_mem_attr;
-    next_line.snp_attr  = busy_q ? snp_attr_q : translated_snp_attr;
+    next_line.tgt_id    = busy_q ? tgt_q : start_tgt;
+    next_line.mem_attr  = busy_q ? mem_attr_q : start_mem_attr;
+    next_line.snp_attr  = busy_q ? snp_attr_q : start_snp_attr;
     next_line.wslot     = write ? wslot_alloc_q[WSLOT_W-1:0] : '0;
     next_line.cslot     = write ? '0 : cslot_alloc_q[CSLOT_W-1:0];
     next_line.first_dw  = first_dw;
@@ -467,38 +556,33 @@ module iob_split
   // Descriptors
   // ---------------------------------------------------------------------------
 
-  assign desc_push = (emit && start_lines && !s2_is_mwr) || (handle && needs_desc);
+  // Every non-posted request takes its descriptor as it starts
+  assign desc_push = np_go;
 
-  assign desc_read         = mapped_read;
-  assign desc_cfgrd        = s2_is_cfgrd;
-  assign desc_cfgwr        = config_write;
-  assign desc_ur_bytes     = s2_is_mrd || s2_is_mrdlk;
-  assign desc_completer_id = completer_id;
-  assign desc_requester_id = s2_requester_id;
-  assign desc_tag          = s2_tag;
-  assign desc_t8           = s2_t8;
-  assign desc_t9           = s2_t9;
-  assign desc_tc           = s2_tc;
-  assign desc_ro           = s2_ro;
-  assign desc_ns           = s2_ns;
-  assign desc_ido          = s2_ido;
-  assign desc_first_byte   = s2_first_byte;
-  assign desc_end_byte     = s2_end_byte;
-  assign desc_end_dw       = s2_end_dw;
-  assign desc_last_line    = s2_last_line;
-  assign desc_data         = reg_rd_data;
+  assign desc_read         = np_read;
+  assign desc_cfgrd        = head_valid ? head_cfgrd : s2_cfgrd;
+  assign desc_cfgwr        = head_valid ? head_cfgwr : s2_cfgwr;
+  assign desc_ur_bytes     = head_valid ? head_ur_bytes : s2_ur_bytes;
+  assign desc_completer_id = head_valid ? head_completer_id : s2_completer_id;
+  assign desc_requester_id = head_valid ? head_requester_id : s2_requester_id;
+  assign desc_tag          = head_valid ? head_tag : s2_tag;
+  assign desc_t8           = head_valid ? head_t8 : s2_t8;
+  assign desc_t9           = head_valid ? head_t9 : s2_t9;
+  assign desc_tc           = head_valid ? head_tc : s2_tc;
+  assign desc_ro           = head_valid ? head_ro : s2_ro;
+  assign desc_ns           = head_valid ? head_ns : s2_ns;
+  assign desc_ido          = head_valid ? head_ido : s2_ido;
+  assign desc_first_byte   = head_valid ? head_first_byte : s2_first_byte;
+  assign desc_end_byte     = head_valid ? head_end_byte : s2_end_byte;
+  assign desc_end_dw       = head_valid ? head_end_dw : s2_end_dw;
+  assign desc_last_line    = head_valid ? head_last_line : s2_last_line;
+  assign desc_data         = head_valid ? head_data : s2_reg_data;
 
   // ---------------------------------------------------------------------------
-  // Registers and drop counts
+  // Drop counts
   // ---------------------------------------------------------------------------
 
-  // A poisoned configuration write is answered with UR and not applied
-  assign reg_wr_en   = handle && config_write;
-  assign reg_index   = s2_dw_addr;
-  assign reg_wr_data = s2_data[31:0];
-  assign reg_wr_be   = s2_first_be;
-
-  assign poisoned_drop = handle && poisoned;
+  assign poisoned_drop = handle && s2_is_mwr && s2_ep;
   assign unmapped_drop = handle && (s2_is_dropped || (s2_is_mwr && !s2_ep && !mapped_write));
 
   assign quiet = (!busy_q || drop_q) && !s3_valid_q;

@@ -23,6 +23,7 @@ module orcasta_iob
   // Inbound TLP stream
   input  logic                  pcie_rx_valid,
   output logic                  pcie_rx_ready,
+  output logic                  pcie_rx_np_ready,
   input  logic                  pcie_rx_sop,
   input  logic                  pcie_rx_eop,
   input  logic [127:0]          pcie_rx_hdr,
@@ -281,6 +282,7 @@ module orcasta_iob
 
     .rx_valid          (pcie_rx_valid),
     .rx_ready          (pcie_rx_ready),
+    .rx_np_ready       (pcie_rx_np_ready),
     .rx_sop            (pcie_rx_sop),
     .rx_eop            (pcie_rx_eop),
     .rx_hdr            (pcie_rx_hdr),
