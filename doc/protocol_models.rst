@@ -46,10 +46,11 @@ completed and whose data has not arrived. PCrdType is the request kind.
 Both resets are included. A core reset clears the tracker, the flits in
 flight both ways and every home buffer, retry and credit of that requester,
 since the link partner is reset with the port. A PCIe reset starts a drain in
-which no entry issues, unissued entries are dropped, issued ones finish, and
-traffic starts again once the tracker is empty. Each reset fires at most once,
-only while traffic is live, and every start state that leaves it out is also
-checked.
+which no read issues and every unissued read is dropped. Every write in the
+tracker stays, and it issues, is retried or cancelled and sends its data
+under the usual rules. Issued reads finish, and traffic starts again once the
+tracker is empty. Each reset fires at most once, only while traffic is live, and every
+start state that leaves it out is also checked.
 
 1.2 Pipeline model
 ------------------
@@ -105,11 +106,20 @@ Order                   A write's data reaches memory only after     Message
                         older write and observes every older
                         same-line write, and Comp at the tracker
                         matches the home's completion
+Order                   A write performed at a home implies that     Message
+                        every older write of its requester was
+                        performed or is still owed
 Order                   Hazard and older-write masks equal program   Pipeline
                         order in every cycle, REQ and TXDAT never
                         leave ahead of an older write
 Deadlock                No stuck state, every request completes      Both
 ======================  ===========================================  ===========
+
+The model keeps the oldest write that left the tracker without being
+performed, which only a drain with writes dropped can produce. The property
+then requires that no line holds a younger write of that requester. A core
+reset clears the record, because the homes lose that requester's writes with
+it.
 
 3. Sizes and results
 ====================
@@ -127,10 +137,11 @@ Run                                Size                                         
 =================================  =======================================================  ==========  =====  ===============
 ``messages``                       2 requesters, 2 homes of 1 buffer, 2 entries,            1,274,314   126 s  Pass
                                    2 requests each, 2 lines (one per home)
-``messages_resets``                1 requester, 2 homes of 1 buffer, 2 entries,             380,450     17 s   Pass
+``messages_resets``                1 requester, 2 homes of 1 buffer, 2 entries,             379,092     15 s   Pass
                                    3 requests, 3 lines, one core and one PCIe reset
 ``messages_no_cancel``             As ``messages``, cancel rule off                         538,201     26 s   Deadlock
 ``messages_one_home_no_cancel``    As ``messages_resets`` without resets, cancel rule off   5,482       0 s    Deadlock
+``messages_resets_drop_writes``    As ``messages_resets``, drain drops unissued writes      25,477      1 s    Invariant fails
 ``pipe``                           3 entries, 2 lines, 5 requests                           11,844      6 s    Pass
 ``pipe_no_masking``                As ``pipe``, retire not masked into the new row          130         0 s    Invariant fails
 =================================  =======================================================  ==========  =====  ===============
@@ -163,15 +174,16 @@ Comp two cycles before DBIDResp. The write must retire with its data sent,
 ----------------------
 
 An older write W to line A and a younger read R of line A are both waiting
-when ``rst_pcie_n`` is pulsed. The drain drops W, and R then issues and reads
-the line without W. The rule was changed so that no entry issues once the
-drain has begun, which also drops R.
+when ``rst_pcie_n`` is pulsed. The first drain rule dropped W, and R then
+issued and read the line without W. The rule was changed so that no read
+issues once the drain has begun, which drops R, and W is now kept as
+section 4.7 describes.
 
 Bench case ``pcie_reset_unissued``: a posted write to line A held behind a
 same-line write that the home delays by 1,000 cycles, then a read of line A,
-then ``rst_pcie_n``. Neither the second write nor the read may appear on
-``chi_req_``. A 4 KB write in the first cycle after ``pcie_rx_ready`` returns
-must reach memory intact.
+then ``rst_pcie_n``. The second write must issue during the drain and reach
+memory, and the read must not appear on ``chi_req_``. A 4 KB write in the
+first cycle after ``pcie_rx_ready`` returns must reach memory intact.
 
 4.3 Stale Comp after WriteDataCancel
 ------------------------------------
@@ -235,6 +247,25 @@ with the fabric model returning DBIDResp and Comp at fixed delays so that Comp
 lands in the cycle the data leaves and the next same-line read is at the FIFO
 head. The read must issue within 2 cycles.
 
+4.7 Write dropped in drain
+--------------------------
+
+With unissued writes dropped in the drain (run
+``messages_resets_drop_writes``), write 0 to line A and write 1 to line B are
+allocated, and write 1 issues first, as any ready write may. ``rst_pcie_n`` is
+pulsed while write 0 waits, and the drain drops it. Write 1 then gets its
+DBIDResp and sends its data, since no older write is left to wait for, so line
+B is written without line A. The model reports a violation of the new order
+property after 9 steps. In the RTL the same happens to a write held by the same-line rule or
+cancelled and waiting to reissue. The drain therefore keeps every write, and
+``messages_resets`` passes with that rule.
+
+Bench case ``pcie_reset_held_write``: writes W1 and W2 to line A and W3 to
+line B, with separate Comp delayed by 300 cycles, so that W2 waits behind W1
+while W3 holds its DBID, then ``rst_pcie_n``. W2 must issue during the drain,
+W3 must send its data only after the Comp of W2, and the memory image must
+hold all three writes.
+
 5. Decisions
 ============
 
@@ -252,12 +283,16 @@ The models fixed the following points, which the specification must state.
    DBIDResp after a RetryAck. A write that has never issued is not held back
    by an older retried write, but is cancelled as soon as its DBIDResp
    arrives while one exists.
-#. From the first cycle of a drain no entry issues. Entries in ``WAIT`` or
-   ``HELD`` are dropped. An entry waiting for PCrdGrant is an issued
-   transaction and is resent, because a dropped one would leave a home buffer
-   reserved for a request that never comes.
-#. A write issued before a PCIe reset is completed even when an older write
-   was dropped in the drain, as the interface specification requires.
+#. From the first cycle of a drain no read issues, and reads in ``WAIT`` are
+   dropped. Writes in ``WAIT`` or ``HELD`` stay, and every write issues, is
+   retried or cancelled and sends its data under the usual rules. An entry
+   waiting for PCrdGrant is an issued transaction and is resent, because a
+   dropped one would leave a home buffer reserved for a request that never
+   comes.
+#. No write is dropped in a drain. The line writes performed for requests
+   accepted before a PCIe reset therefore form a prefix of those requests'
+   line writes in stream order, and a younger write is never visible without
+   an older one.
 #. A PCrdGrant that finds no waiting entry of its node and type is held, and
    the held count never exceeds the home's buffer count.
 #. A new request's hazard and older-write rows are written with every entry

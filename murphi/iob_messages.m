@@ -15,6 +15,7 @@ const
   REQUESTS    : 2;
   LINES       : 2;
   CANCEL_RULE : true;
+  DRAIN_RULE  : true;
   CORE_RESETS : 0;
   PCIE_RESETS : 0;
 
@@ -76,7 +77,7 @@ type
 -- State
 -- -----------------------------------------------------------------------------
 
--- The ghost fields (seq, sees, committed, last_write, applied) carry
+-- The ghost fields (seq, sees, committed, last_write, applied, lost) carry
 -- no hardware. They let the invariants name program order and what the home
 -- has made observable.
 var
@@ -90,6 +91,7 @@ var
   draining    : array [requester_t] of boolean;
   last_write  : array [requester_t] of array [line_t] of count_t;
   applied     : array [line_t] of array [requester_t] of count_t;
+  lost        : array [requester_t] of count_t;
   core_resets : 0..CORE_RESETS;
   pcie_resets : 0..PCIE_RESETS;
 
@@ -245,11 +247,15 @@ begin
 end;
 
 -- A write dropped in drain takes its line's expected final value back to the
--- newest write that is still live, in flight or already in memory.
+-- newest write that is still live, in flight or already in memory. The oldest
+-- dropped write is kept as lost.
 procedure forget_write(r : requester_t; e : entry_t);
 var l : line_t;
 begin
   l := entries[r][e].line;
+  if entries[r][e].seq < lost[r] then
+    lost[r] := entries[r][e].seq;
+  endif;
   clear_entry(r, e);
   last_write[r][l] := applied[l][r];
   for o : entry_t do
@@ -379,6 +385,7 @@ ruleset core_budget : 0..CORE_RESETS; pcie_budget : 0..PCIE_RESETS do
       end;
       allocated[r] := 0;
       draining[r] := false;
+      lost[r] := REQUESTS;
     end;
     for h : home_t do
       for b : buffer_t do
@@ -435,9 +442,11 @@ ruleset r : requester_t do
   ruleset e : entry_t do
 
     -- Issue
+    -- Writes keep issuing in a drain, so that a younger write issued before
+    -- the PCIe reset never becomes visible without an older one.
     rule "issue"
-      !draining[r] &
       (entries[r][e].phase = WAIT | entries[r][e].phase = HELD) &
+      (!draining[r] | (DRAIN_RULE & entries[r][e].kind = WRITE)) &
       !same_line_write_ahead(r, e) &
       (entries[r][e].kind = READ -> older_writes_complete(r, e)) &
       (entries[r][e].phase = HELD -> !older_write_retried(r, e))
@@ -542,9 +551,10 @@ ruleset r : requester_t do
       retire(r, e);
     end;
 
-    -- Drop unissued entries in drain
+    -- Drop unissued reads in drain, and unissued writes too with the rule off
     rule "drain drop"
-      draining[r] & (entries[r][e].phase = WAIT | entries[r][e].phase = HELD)
+      draining[r] & (entries[r][e].phase = WAIT | entries[r][e].phase = HELD) &
+      (DRAIN_RULE -> entries[r][e].kind = READ)
     ==>
     begin
       if entries[r][e].kind = WRITE then
@@ -587,6 +597,7 @@ ruleset r : requester_t do
   -- Core reset
   -- The link partner is reset with the port, so flits in flight both ways are
   -- lost (responses are counted as stray) and the homes forget the requester.
+  -- Writes lost there are allowed, so the record of lost writes starts afresh.
   rule "core reset"
     core_resets > 0 & !entry_idle(r)
   ==>
@@ -612,6 +623,7 @@ ruleset r : requester_t do
       end;
     end;
     draining[r] := false;
+    lost[r] := REQUESTS;
   end;
 
 end;
@@ -792,6 +804,9 @@ invariant "no read is issued ahead of an older write's Comp"
   forall r : requester_t do forall e : entry_t do
     (entries[r][e].phase = SENT & entries[r][e].kind = READ) -> older_writes_complete(r, e)
   end end;
+
+invariant "a performed write implies every older write is performed or owed"
+  forall r : requester_t do forall l : line_t do applied[l][r] <= lost[r] end end;
 
 -- -----------------------------------------------------------------------------
 -- Data and progress

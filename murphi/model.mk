@@ -18,9 +18,10 @@ MODEL_CC  := cc -O2 -mcx16
 # MODEL_FAILURES has a rule switched off and must stop on an error, and every
 # other run must end with no error.
 MODEL_RUNS := messages messages_resets messages_no_cancel messages_one_home_no_cancel \
-              pipe pipe_no_masking
+              messages_resets_drop_writes pipe pipe_no_masking
 
-MODEL_FAILURES  := messages_no_cancel messages_one_home_no_cancel pipe_no_masking
+MODEL_FAILURES  := messages_no_cancel messages_one_home_no_cancel messages_resets_drop_writes \
+                   pipe_no_masking
 
 messages_SOURCE                    := murphi/iob_messages.m
 messages_CONSTANTS                 :=
@@ -30,6 +31,9 @@ messages_no_cancel_SOURCE          := murphi/iob_messages.m
 messages_no_cancel_CONSTANTS       := CANCEL_RULE=false
 messages_one_home_no_cancel_SOURCE := murphi/iob_messages.m
 messages_one_home_no_cancel_CONSTANTS := REQUESTERS=1 REQUESTS=3 LINES=3 CANCEL_RULE=false
+messages_resets_drop_writes_SOURCE := murphi/iob_messages.m
+messages_resets_drop_writes_CONSTANTS := REQUESTERS=1 REQUESTS=3 LINES=3 CORE_RESETS=1 PCIE_RESETS=1 \
+                                         DRAIN_RULE=false
 pipe_SOURCE                        := murphi/iob_tracker_pipe.m
 pipe_CONSTANTS                     :=
 pipe_no_masking_SOURCE             := murphi/iob_tracker_pipe.m

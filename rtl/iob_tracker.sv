@@ -131,8 +131,10 @@ module iob_tracker
 
   assign req_pop      = req_valid && free_any && !drain_req && xing_srst_n && srst_n;
 
-  // Drain copy for the wide gating. Popping and REQ loads stop on drain_req
-  // itself, so nothing issues from the first cycle of a drain.
+  // Drain copy for the wide gating. Popping and read REQ loads stop on
+  // drain_req itself, so no read issues from the first cycle of a drain.
+  // Posted writes stay and finish, because dropping one would let a younger
+  // write that is already issued become visible without it.
   logic drain_q;
 
   always_ff @(posedge clk) begin
@@ -158,6 +160,7 @@ module iob_tracker
   logic         retry_any;
   logic         new_ready;
   logic         fast_q;
+  logic         fast_write_q;
   logic [E-1:0] alloc_onehot_q;
   logic         hazard_any_q;
   logic [5:0]   hazard_new_index_q;
@@ -199,6 +202,7 @@ module iob_tracker
   always_ff @(posedge clk) begin
     hazard_any_q       <= hazard_any;
     hazard_new_index_q <= hazard_new_index;
+    fast_write_q       <= req_line.write;
   end
 
   assign fast_onehot = fast_q ? alloc_onehot_q : '0;
@@ -359,6 +363,7 @@ module iob_tracker
   logic         late_any;
   logic         late_fire;
   logic         late_q;
+  logic         late_write;
   logic [E-1:0] late_onehot_q;
   logic [E-1:0] issue_vec;
   logic [3:0]   late_type_mux;
@@ -367,9 +372,9 @@ module iob_tracker
   // A write waits for its same-line hazards, and after a cancel also for older retries
   assign first_ready = live & ~issued & ~hazard_valid
                      & ((write & ~(reissue & (older_retry_q | {E{reissue_hold_q}})))
-                       | (~write & ~older_nocomp_q));
+                       | (~write & ~older_nocomp_q & {E{~drain_q}}));
 
-  assign late_request = ((drain_q ? '0 : first_ready) | granted) & ~fast_onehot & ~late_onehot_q;
+  assign late_request = (first_ready | granted) & ~fast_onehot & ~late_onehot_q;
 
   iob_tracker_pick #(
     .WIDTH  (E),
@@ -409,14 +414,15 @@ module iob_tracker
     if (late_fire) begin
       late_index     <= late_pick_index;
       late_resend    <= |(late_grant & granted);
+      late_write     <= |(late_grant & write);
       late_pcrd_type <= late_type_mux;
     end
   end
 
   // A macro read already made wins over the request that was just allocated.
-  // Only resends load once drain_req is up, and the entry left is dropped.
-  assign late_load = late_q && req_credit && (late_resend || !drain_req);
-  assign fast_load = fast_q && !late_q && req_credit && !drain_req;
+  // A first read stops loading once drain_req is up, and the entry left is dropped.
+  assign late_load = late_q && req_credit && (late_resend || late_write || !drain_req);
+  assign fast_load = fast_q && !late_q && req_credit && (fast_write_q || !drain_req);
   assign issue_vec = (late_load ? late_onehot_q : '0) | (fast_load ? alloc_onehot_q : '0);
 
   // ---------------------------------------------------------------------------
@@ -494,7 +500,7 @@ module iob_tracker
 
   // A cancelled write ends its transaction and goes back to unissued
   assign restart    = write_done & cancel;
-  assign drop       = drain_q ? (live & ~issued) : '0;
+  assign drop       = drain_q ? (live & ~write & ~issued) : '0;
   assign retire     = (write_done & ~cancel) | read_done | drop;
   assign clear      = retire | restart;
 
@@ -765,6 +771,9 @@ module iob_tracker
 
   a_issue_once : assert property (@(posedge clk) disable iff (!srst_n)
     reset_seen |-> (issue_vec & ~((live & ~issued) | granted)) == '0);
+
+  a_drop_idle : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen |-> (drop & issue_vec) == '0);
 
   a_one_req : assert property (@(posedge clk) disable iff (!srst_n)
     reset_seen |-> !(late_load && fast_load));
