@@ -57,6 +57,7 @@ module scan_tb;
     .scan_out                 (scan_out),
     .pcie_rx_valid            (1'b0),
     .pcie_rx_ready            (),
+    .pcie_rx_np_ready         (),
     .pcie_rx_sop              (1'b0),
     .pcie_rx_eop              (1'b0),
     .pcie_rx_hdr              ('0),

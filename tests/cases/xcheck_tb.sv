@@ -33,6 +33,7 @@ module xcheck_tb;
 
   logic                  pcie_rx_valid = 1'b0;
   logic                  pcie_rx_ready;
+  logic                  pcie_rx_np_ready;
   logic                  pcie_rx_sop = 1'b0;
   logic                  pcie_rx_eop = 1'b0;
   logic [127:0]          pcie_rx_hdr = '0;
@@ -76,6 +77,7 @@ module xcheck_tb;
     .scan_out                 (scan_out),
     .pcie_rx_valid            (pcie_rx_valid),
     .pcie_rx_ready            (pcie_rx_ready),
+    .pcie_rx_np_ready         (pcie_rx_np_ready),
     .pcie_rx_sop              (pcie_rx_sop),
     .pcie_rx_eop              (pcie_rx_eop),
     .pcie_rx_hdr              (pcie_rx_hdr),
@@ -114,9 +116,12 @@ module xcheck_tb;
   // Unknown checks
   // ---------------------------------------------------------------------------
 
-  // A domain is checked from the second edge of its clock after its reset
-  // first fell, since the first edge loads the reset values. It stays checked
-  // to the end, through every later reset of either domain.
+  // The logic of a domain enters reset on the third edge of its clock after
+  // its reset falls, so a domain is checked from the half cycle after that
+  // edge. It stays checked to the end, through every later reset of either
+  // domain.
+  localparam int RESET_EDGES = 3;
+
   int pcie_edges_in_reset = 0;
   int core_edges_in_reset = 0;
   bit pcie_armed = 1'b0;
@@ -128,14 +133,14 @@ module xcheck_tb;
 
   always @(posedge clk_pcie) begin
     pcie_edges_in_reset <= rst_pcie_n ? 0 : pcie_edges_in_reset + 1;
-    if (!rst_pcie_n) begin
+    if (!rst_pcie_n && pcie_edges_in_reset >= RESET_EDGES - 1) begin
       pcie_armed <= 1'b1;
     end
   end
 
   always @(posedge clk_core) begin
     core_edges_in_reset <= rst_core_n ? 0 : core_edges_in_reset + 1;
-    if (!rst_core_n) begin
+    if (!rst_core_n && core_edges_in_reset >= RESET_EDGES - 1) begin
       core_armed <= 1'b1;
     end
   end
@@ -158,11 +163,13 @@ module xcheck_tb;
     if (pcie_armed) begin
       pcie_cycles++;
       if ($isunknown(pcie_rx_ready))  report_unknown("pcie_rx_ready", "clk_pcie");
+      if ($isunknown(pcie_rx_np_ready)) report_unknown("pcie_rx_np_ready", "clk_pcie");
       if ($isunknown(pcie_cpl_valid)) report_unknown("pcie_cpl_valid", "clk_pcie");
       if ($isunknown(pcie_cpl_sop))   report_unknown("pcie_cpl_sop", "clk_pcie");
       if ($isunknown(pcie_cpl_eop))   report_unknown("pcie_cpl_eop", "clk_pcie");
-      if (pcie_edges_in_reset > 0) begin
+      if (pcie_edges_in_reset >= RESET_EDGES) begin
         if (pcie_rx_ready === 1'b1)  report_high("pcie_rx_ready");
+        if (pcie_rx_np_ready === 1'b1) report_high("pcie_rx_np_ready");
         if (pcie_cpl_valid === 1'b1) report_high("pcie_cpl_valid");
       end
     end
@@ -180,7 +187,7 @@ module xcheck_tb;
       if ($isunknown(chi_link_txlinkactivereq)) report_unknown("chi_link_txlinkactivereq", "clk_core");
       if ($isunknown(chi_link_rxlinkactiveack)) report_unknown("chi_link_rxlinkactiveack", "clk_core");
       if ($isunknown(chi_link_txsactive))       report_unknown("chi_link_txsactive", "clk_core");
-      if (core_edges_in_reset > 0) begin
+      if (core_edges_in_reset >= RESET_EDGES) begin
         if (chi_req_flitpend === 1'b1)         report_high("chi_req_flitpend");
         if (chi_req_flitv === 1'b1)            report_high("chi_req_flitv");
         if (chi_txdat_flitpend === 1'b1)       report_high("chi_txdat_flitpend");
