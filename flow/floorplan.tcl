@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # floorplan.tcl
-# Outline and rows sized from the netlist
+# Outline, rows and tracks of the frozen die
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -45,11 +45,13 @@ set row_height [expr {double([$row_site getHeight]) / $dbu}]
 # Core and die
 # -----------------------------------------------------------------------------
 
-# Height first, so the width absorbs the rounding to whole rows
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
-set rows [expr {int(round(sqrt($core_target * $target_aspect) / $row_height))}]
+# The outline was derived at RTL freeze from the frozen netlist's areas at the
+# target utilization and aspect, height first so that the width absorbed the
+# rounding to whole rows. It stays fixed for every later netlist, so that the
+# die area is the one the chip was planned with.
+set rows $frozen_core_rows
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(round($core_target / $core_height / $site_width))}]
+set sites $frozen_core_sites
 set core_width [expr {$sites * $site_width}]
 
 set core_margin 1.08

@@ -93,9 +93,28 @@ foreach line [split $text "\n"] {
 lassign $core_box lx ly hx hy
 set core_area [expr {double($hx - $lx) * ($hy - $ly) / ($def_units * $def_units)}]
 set utilization [expr {100.0 * $used_area / $core_area}]
-verdict utilization [expr {abs($utilization - 100.0 * $target_utilization) <= $utilization_tolerance}] \
-  [format "%.2f %% of %.0f um2 at the floorplan, target %.0f +- %.1f %%" \
-    $utilization $core_area [expr {100.0 * $target_utilization}] $utilization_tolerance]
+
+# The frozen outline was sized at the target for the frozen netlist. A later
+# netlist fills the same outline, and may do so up to the growth allowance
+# above the target, never below it.
+set utilization_low  [expr {100.0 * $target_utilization - $utilization_tolerance}]
+set utilization_high [expr {100.0 * $target_utilization + $utilization_growth}]
+verdict utilization [expr {$utilization >= $utilization_low && $utilization <= $utilization_high}] \
+  [format "%.2f %% of %.0f um2 at the floorplan, target %.0f %%, allowed %.1f to %.1f %%" \
+    $utilization $core_area [expr {100.0 * $target_utilization}] $utilization_low $utilization_high]
+
+foreach lib [$db getLibs] {
+  set row_site [$lib findSite $site]
+  if {$row_site ne "NULL"} {
+    break
+  }
+}
+set frozen_width  [expr {$frozen_core_sites * [$row_site getWidth] * $def_units / $lef_units}]
+set frozen_height [expr {$frozen_core_rows * [$row_site getHeight] * $def_units / $lef_units}]
+verdict outline [expr {($hx - $lx) == $frozen_width && ($hy - $ly) == $frozen_height}] \
+  [format "core %.3f x %.3f um, frozen outline %.3f x %.3f um" \
+    [expr {double($hx - $lx) / $def_units}] [expr {double($hy - $ly) / $def_units}] \
+    [expr {double($frozen_width) / $def_units}] [expr {double($frozen_height) / $def_units}]]
 
 # -----------------------------------------------------------------------------
 # Placed layout
