@@ -103,7 +103,7 @@ check-floorplan: $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def
 	  test $${PIPESTATUS[0]} -eq 0
 
 # The bad case must be refused by every check that it was drawn to break
-BAD_CASE_FAILS := utilization aspect macros_in_core pin_edge_channel keepouts \
+BAD_CASE_FAILS := utilization outline aspect macros_in_core pin_edge_channel keepouts \
                   pin_sides pin_layers routing_layers scan_chains
 
 check-floorplan-bad:
