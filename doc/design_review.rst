@@ -236,3 +236,230 @@ The ``config`` and ``random`` runs cover no single finding. They check the
 register map, the configuration completions and random mixes of every request
 type against the interface specification. ``config`` passes, and ``random``
 passes with seeds 1 and 2.
+
+
+2. Second review
+================
+
+A second review of the plan, made after the first sign-off, worked the six
+cases below through it. Each case was turned into a directed bench run or a
+timing check and run on the design as it stood, the signed-off base revision
+(commit 0d28eaf), and again on the changed design. Cases that failed were fixed
+at their cause. The result column gives both outcomes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 24 24 22 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-15
+     - Critical
+     - Posted writes A, B and C go to different lines. B's home answers
+       DBIDResp alone, A is retried, so B cancels its data and is reissued
+       with the same TxnID. If the Comp of B's cancelled transaction were
+       taken for the new one, C's data would be sent while B's new request
+       may still be retried, and a consumer could see flag C before data B.
+     - None needed. The specification already keeps a cancelled write from
+       issuing again before the Comp of its cancelled transaction, and that
+       Comp neither makes it observable nor counts as stray.
+     - ``cancel_comp``, with separate DBIDResp and a late Comp for B. A bench
+       copy of the tracker that reissues at the cancel was used once to see
+       the run fail.
+     - Pass before and after. B's second REQ follows its first Comp, and C's
+       data follows B's second Comp. The faulty copy fails.
+   * - DR-16
+     - Critical
+     - Reads hold every completion slot while ``pcie_cpl_ready`` is low, and
+       the controller holds it low behind a downstream posted write. The next
+       read stops at the split engine, ``pcie_rx_ready`` falls, and the posted
+       write behind it cannot enter. A bridge below that accepts its
+       downstream write only after upstream writes have drained never moves
+       again.
+     - Non-posted TLPs that cannot start wait in a non-posted queue while
+       posted TLPs pass, a read starts only with all its completion slots
+       free, and the new output ``pcie_rx_np_ready`` gates the controller's
+       non-posted requests (specification, section 1.5).
+     - ``np_bypass``, with the controller's completions held until a posted
+       write behind 12 reads is performed. Every run checks that no
+       non-posted TLP starts while ``pcie_rx_np_ready`` is low.
+     - Deadlock before (``pcie_rx_ready`` low 2,864 cycles, the write never
+       performed). Pass after, the write performed after 154 cycles.
+   * - DR-17
+     - Critical
+     - W1 and W2 write line X and W3 then writes a flag in line Y. W2 waits
+       for W1, W3 holds its DBID, and ``rst_pcie_n`` is asserted. The core
+       side dropped the unissued W2 and finished W1 and W3, so the flag was
+       seen without W2's data. A write cancelled by an older retry was
+       dropped the same way.
+     - During a PCIe reset the tracker finishes every write it holds, whether
+       issued, held or cancelled, and drops only unissued reads. The writes
+       performed are the oldest ones.
+     - ``pcie_reset_order``, for a held and for a cancelled write, and the
+       reference model's prefix rule in ``pcie_reset``. The message model
+       checks the same rule.
+     - Fail before (W3 performed, W2 never). Pass after, with W1, W2 and W3
+       written in order.
+   * - DR-18
+     - Critical
+     - A read and a write are open at their home nodes when ``rst_core_n`` is
+       asserted. The plan had only the CHI link partner (the crosspoint) reset
+       with the port. The home then returns the old CompData for the new read
+       that took the same TxnID, and waits for data of the old write.
+     - The integration notes now require a mesh reset that clears every home
+       node and requester holding the port's transactions, or an idle port
+       with its link partner reset (Orcasta-IOB Integration Notes, section
+       1.2). An epoch tag in the TxnID would not help the home node that waits
+       for data.
+     - ``core_reset_home``, whose home model clears on the reset and checks
+       that no flit answers a transaction from before it. With
+       ``+home_keeps_state`` the run shows the fault and fails, as it must.
+     - Pass before and after with the rule. Fails with the home kept, the old
+       CompData returned in the new read's completion.
+   * - DR-19
+     - Critical
+     - The request FIFO pointers stand at 9 and the FIFO is empty.
+       ``rst_core_n`` clears the read pointer while the PCIe side takes long
+       to abort its reads. If the core side restarted before the PCIe side
+       had reset its pointers, it would replay nine old requests.
+     - None needed. The core crossing reset stays asserted while ``run`` is
+       low, and after a core reset ``run`` rises only once ``up`` has fallen
+       and risen, that is after the PCIe side has reset its pointers
+       (specification, section 6.2). The fill pointer is held the same way.
+     - ``core_reset_replay``, with nine reads and ``pcie_cpl_ready`` held low
+       through a long abort. A bench copy of the link control with the
+       up-seen-low flag forced set was used once to see the run fail.
+     - Pass before and after. The faulty copy replays TxnID 0.
+   * - DR-20
+     - Major
+     - ``rst_pcie_n`` falls close to a ``clk_pcie`` edge while a line is
+       written. The reset synchronizer's output fell at once and reached the
+       data pins of synchronously reset flip-flops without a timing check, so
+       the write buffer's address could clear while its write enable still
+       captured 1, writing the line into slot 0.
+     - Two clocked stages without reset follow each synchronizer, and only
+       their output is distributed. The logic enters reset on the third edge.
+     - ``make check-resets``, which traces the reset ports with clear and
+       preset arcs enabled and fails on any path that ends at a clocked pin
+       outside a synchronizer. ``make check-resets-bad`` shows it failing.
+     - Fail before (at least 200 flip-flop data pins reached from each reset
+       port). Pass after, every path ends in its synchronizer.
+
+
+3. Review of the changes
+========================
+
+The changes of section 2 alter the architecture, so the changed plan was
+reviewed again against the requirements alone, without the RTL or the bench.
+The findings are listed below. Statements that the review found open to two
+readings were settled in the specification: queued requests keep the windows
+and COMPLETER_ID of their decode, an issued read waiting for PCrdGrant is
+resent during a PCIe-reset drain, ``pcie_rx_np_ready`` is low while traffic is
+disabled, the queue head waits for the last line of a posted TLP that has
+started, and a read in the queue counts as outstanding for the MPS rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 24 24 22 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-21
+     - Major
+     - Back-to-back 4 KB reads at MPS 4,096 and L = 31. A read needs all 64
+       of its slots free to start, and a slot is held until its whole 4 KB
+       completion has left, so a read starts only every 87 cycles or so.
+     - Completions are capped at 1 KB, which PCIe allows (specification,
+       section 9.7).
+     - ``read_mps`` at MPS 1,024, 2,048 and 4,096 bytes.
+     - Without the cap 883 and 723 lines per 1,000 cycles at 2,048 and
+       4,096. With it 1,000 at every size.
+   * - DR-22
+     - Major
+     - A stream of 64-byte reads at L = 31 holds all 16 completion
+       descriptors, so it runs at about 16 / 48 of a line per cycle, and
+       ``pcie_rx_np_ready`` falls although ``pcie_cpl_ready`` is high.
+     - Not fixed. The limit predates the queue, and 48 descriptors would add
+       about 3,200 flip-flops. The rate and its bound are stated
+       (specification, section 9.7), and the interface no longer ties the
+       flag to ``pcie_cpl_ready`` alone.
+     - Scratch run of back-to-back 64-byte reads.
+     - Open, listed as a known weakness. 348 lines per 1,000 cycles at L =
+       31, the same as before the queue.
+   * - DR-23
+     - Major
+     - A registered ``pcie_rx_np_ready`` that only looks at the queue's free
+       entries lets one more non-posted TLP in than the queue holds, on the
+       edge after it fills.
+     - The flag counts every non-posted TLP from the input register to its
+       start, and the one it may admit on the coming edge (specification,
+       section 9.10).
+     - Every bench run checks that no non-posted TLP starts while the flag is
+       low, and ``np_bypass`` fills the queue.
+     - Pass. The decoder never waits for the queue while the controller
+       honours the flag.
+   * - DR-24
+     - Major
+     - A core reset while a read waits in the queue. If the queued read were
+       not counted as outstanding it could be cut after the crossing reset,
+       into slots owned by newer reads.
+     - Queued reads are answered like reads not yet cut, with a Completer
+       Abort, and the abort waits for an empty queue.
+     - ``core_reset`` and ``core_reset_replay``, and a scratch run with four
+       reads queued at a core reset.
+     - Pass.
+   * - DR-25
+     - Minor
+     - The link-handshake table still said that the drain finishes issued
+       transactions only.
+     - Table and timing figures updated (specification, section 6.2), and
+       the unit simulation of the link controllers run again with the new
+       reset synchronizers.
+     - Unit simulation, seeds 1 to 3, 1,000 random resets each.
+     - Pass. Every figure 2 ns longer than before.
+   * - DR-26
+     - Major
+     - With the logic entering reset on the third edge, the handshake outputs
+       are still high on that edge, so a beat can be taken then, and a
+       completion in progress is cut off without its last beat.
+     - The specification states the behaviour: outputs low from the fourth
+       edge, transfers on the first three taken and lost with the reset, and
+       a cut completion discarded by the controller's transaction layer,
+       which is reset with ``rst_pcie_n``.
+     - Bench reset checks, and the four-state reset check from the half cycle
+       after the third edge.
+     - Pass.
+   * - DR-27
+     - Major
+     - Resetting every home node that holds this port's transactions also
+       drops other requesters' transactions in them. A port reset alone
+       zeroes the bridge's L-credits without returning them.
+     - The integration notes allow ``rst_core_n`` only within a mesh reset
+       that also resets every requester in those home nodes, or for an idle
+       port together with its link partner.
+     - Not testable at the block. The bench home model follows the rule.
+     - Stated.
+   * - DR-28
+     - Minor
+     - Reset figures, pin counts and the queue depth were missing or stale in
+       the specification.
+     - Updated (specification, sections 6.2, 9.5 and 9.10).
+     - Reading.
+     - Stated.
+   * - DR-29
+     - Minor
+     - A memory write sent after the CfgWr0 that enables its window can pass
+       that CfgWr0 while it waits for ``pcie_rx_np_ready``, and is then
+       dropped as unmapped.
+     - The integration notes require traffic that depends on a configuration
+       write to wait for its completion, as PCIe software does.
+     - Reading.
+     - Stated.

@@ -40,11 +40,30 @@ because the synchronizers and the link control's record of the other side
 have no reset and settle only from their clocks. A simulation that starts
 from unknown values relies on this as well. The following rules apply:
 
-* ``rst_core_n`` is the reset of the mesh port. The CHI link partner of the
-  port must be reset together with it, so that no fabric transaction outlives
-  it.
+* ``rst_core_n`` is the reset of the mesh port, and no fabric transaction of
+  the port may outlive it. The bridge keeps no record across the reset. A home
+  node that still owed CompData would answer a new request that took the same
+  TxnID, and one that had sent DBIDResp would wait for data that never comes.
+  Resetting the CHI link partner (the crosspoint) alone is therefore not
+  enough. ``rst_core_n`` may be asserted in one of two ways:
+
+  * As part of a mesh reset that also resets every home node, mesh buffer and
+    requester that can hold a transaction in those home nodes, with the mesh
+    clear before ``rst_core_n`` is released. Resetting the home nodes while
+    other requesters keep running would leave their transactions without an
+    answer.
+  * For this port alone, only while the port is idle, that is once
+    ``chi_link_txsactive`` has been low for longer than the home nodes' longest
+    response time, and together with a reset of its CHI link partner. The
+    partner's reset returns the L-credits that the bridge holds, which the
+    bridge does not hand back before it resets.
 * ``rst_pcie_n`` belongs with the controller's transaction layer. No completion
-  is sent for a request accepted before it.
+  starts for a request accepted before it. Posted writes that reached the
+  bridge's tracker are still written, in order, so the writes performed are
+  always the oldest ones.
+* Each reset reaches the logic of its domain on the third clock edge after it
+  falls, through two synchronizer stages and two clocked stages. Transfers on
+  the first two edges are taken as before the reset.
 * The two resets may be asserted and released independently of each other.
 
 After both resets are released, ``pcie_rx_ready`` rises about 22 ``clk_pcie``
@@ -65,8 +84,8 @@ Port                ``rst_pcie_n`` alone                       ``rst_core_n`` al
                                                                completion is sent and the link restarts
 ``pcie_cpl_*``      No completion for earlier requests         Reads end with SC or Completer Abort,
                                                                configuration and UR as usual
-CHI channels        Issued transactions finish normally,       Outputs low, link in STOP, credits zero,
-                    unissued ones never appear                 then activated again
+CHI channels        Writes in the tracker and issued reads     Outputs low, link in STOP, credits zero,
+                    finish, unissued reads never appear        then activated again
 Registers           Reset values, windows disabled             Kept
 Error counters      PCIe-side counters cleared                 Core-side counters cleared
 =================== ========================================== ==========================================
@@ -82,7 +101,8 @@ The registers are written in-band by CfgWr0 requests on the inbound stream and
 read by CfgRd0. After a reset of the PCIe domain every window is disabled, so
 the following sequence is run before memory traffic:
 
-1. Wait for ``pcie_rx_ready``, and read ID to check for 0x10B10E1B.
+1. Wait for ``pcie_rx_ready`` and ``pcie_rx_np_ready``, and read ID to check
+   for 0x10B10E1B.
 2. Write COMPLETER_ID with the Requester ID that completions must carry.
 3. Write CONTROL with NODE_ID, the slice's request-node ID in the mesh, and
    with MPS, the Max_Payload_Size programmed for the link.
@@ -91,7 +111,10 @@ the following sequence is run before memory traffic:
 
 A window is changed by clearing its ENABLE, rewriting it and setting ENABLE
 again, so that no request matches a half-written window. Configuration takes
-effect in stream order for every request accepted after it.
+effect in stream order for every request accepted after it. A CfgWr0 is a
+non-posted request, and the controller lets posted writes pass it while it
+waits for ``pcie_rx_np_ready``. Memory traffic that depends on a configuration
+write must therefore wait for that write's completion, as PCIe software does.
 
 2.2 Settings that need an idle bridge
 -------------------------------------
@@ -99,7 +122,8 @@ effect in stream order for every request accepted after it.
 NODE_ID and RO_ENABLE cross to the core domain through a synchronizer. They
 may be changed only while no request is outstanding, which is while
 ``chi_link_txsactive`` is low and every completion has been sent. MPS may be
-changed only while no memory read is outstanding. RO_ENABLE reads as zero and
+changed only while no memory read is outstanding. A read that waits in the
+non-posted queue counts as outstanding. RO_ENABLE reads as zero and
 ignores writes in the base revision, and becomes writable in the revision
 with both ECOs.
 
@@ -129,9 +153,13 @@ boundary:
   the controller may react to it one cycle late.
 * ``pcie_cpl_ready`` is used in the same cycle and must therefore arrive within
   its 350 ps budget.
-* ``pcie_cpl_ready`` must not wait on progress of the inbound stream, because
-  line requests are cut in stream order and a read waiting for a completion
-  slot holds the writes behind it.
+* ``pcie_rx_np_ready`` is the bridge's non-posted flow control. The controller
+  must start a non-posted TLP only on an edge where it is high, and must let
+  posted TLPs pass a non-posted TLP that waits for it. Controllers offer this
+  as a non-posted request gate on their receive interface. With it,
+  ``pcie_cpl_ready`` may wait on anything, including the controller's own
+  posted traffic towards the link, because completion resources hold up only
+  non-posted TLPs.
 * TLP prefixes and digests must not be passed on the inbound stream.
 
 
@@ -215,8 +243,8 @@ Clock          Chains                  Flip-flops per chain
 ``clk_core``   8, 11 to 15             1,157 to 1,158
 ============== ======================= ========================
 
-The first stages of the synchronizers and the reset synchronizers are not on
-any chain. The modes are set as follows.
+The first stages of the synchronizers and the two asynchronously reset stages
+of each reset synchronizer are not on any chain. The modes are set as follows.
 
 ============== ============ ============= ========================================
 Mode           ``scan_en``  ``test_mode`` Use

@@ -45,8 +45,9 @@ Name           Dir   Width Clock     Description
 ``scan_out``   out   16    by chain  Scan chain outputs
 ============== ===== ===== ========= =============================================
 
-Both resets are asserted asynchronously and released synchronously inside
-the block. Each must be held low for at least 4 cycles of its own clock, and
+Both resets are taken asynchronously into their synchronizers and reach the
+logic of their domain synchronously, on the third edge of its clock after they
+fall. They are released synchronously as well. Each must be held low for at least 4 cycles of its own clock, and
 both clocks must run while either reset is held, because the flip-flops
 behind it reset synchronously and the crossing synchronizers have no reset.
 
@@ -55,16 +56,17 @@ behind it reset synchronously and the crossing synchronizers have no reset.
 
 The inbound stream carries requests from the controller to the bridge.
 
-================= ===== ===== ========== ==========================================
-Name              Dir   Width Clock      Description
-================= ===== ===== ========== ==========================================
-``pcie_rx_valid`` in    1     clk_pcie   Beat valid
-``pcie_rx_ready`` out   1     clk_pcie   Beat accepted on this edge if valid
-``pcie_rx_sop``   in    1     clk_pcie   First beat of a TLP
-``pcie_rx_eop``   in    1     clk_pcie   Last beat of a TLP
-``pcie_rx_hdr``   in    128   clk_pcie   TLP header, valid on the sop beat
-``pcie_rx_data``  in    512   clk_pcie   Payload, packed from byte 0
-================= ===== ===== ========== ==========================================
+==================== ===== ===== ========== ==========================================
+Name                 Dir   Width Clock      Description
+==================== ===== ===== ========== ==========================================
+``pcie_rx_valid``    in    1     clk_pcie   Beat valid
+``pcie_rx_ready``    out   1     clk_pcie   Beat accepted on this edge if valid
+``pcie_rx_np_ready`` out   1     clk_pcie   A non-posted TLP may start on this edge
+``pcie_rx_sop``      in    1     clk_pcie   First beat of a TLP
+``pcie_rx_eop``      in    1     clk_pcie   Last beat of a TLP
+``pcie_rx_hdr``      in    128   clk_pcie   TLP header, valid on the sop beat
+``pcie_rx_data``     in    512   clk_pcie   Payload, packed from byte 0
+==================== ===== ===== ========== ==========================================
 
 1.4 Completion stream
 ---------------------
@@ -137,6 +139,19 @@ is not defined. TLP prefixes and a TLP digest must not be passed to the bridge.
 ``pcie_rx_ready`` comes from a flip-flop and is backed by a two-entry skid
 buffer, so the sender may react to it one cycle late. Beats presented while
 ready is low are not taken.
+
+A non-posted TLP is one that the bridge answers with a completion (section
+2.3): every MRd, CfgRd0 and CfgWr0, and every request of the last row of the
+table there. Every other TLP is posted. The sender must transfer the sop beat
+of a non-posted TLP only on an edge where ``pcie_rx_np_ready`` is high, and
+must let posted TLPs pass a non-posted TLP that waits for it, as the PCIe Base
+Specification, section 2.4.1, requires. ``pcie_rx_np_ready`` comes from a
+flip-flop and is low while the bridge takes no traffic, as ``pcie_rx_ready``
+is. It falls when the bridge has no room left for another non-posted TLP,
+which happens when completions are held back by ``pcie_cpl_ready`` or when
+more reads are outstanding than the 16 completion descriptors allow. While
+the sender keeps this rule, ``pcie_rx_ready`` never waits for completion
+resources, so posted writes keep flowing whatever the completion stream does.
 
 2.2 Header layout
 -----------------
@@ -317,8 +332,11 @@ hdr bits     Field            Value
 The bytes of a read are returned as one or more CplD completions in address
 order, following the PCIe Base Specification, section 2.3.1.1 (Data Return for
 Read Requests). The first completion starts at the request's DW address. Each
-completion ends at the next naturally aligned boundary of Max_Payload_Size
-(register CONTROL.MPS) or at the end of the request, whichever comes first.
+completion ends at the next naturally aligned boundary of the completion size
+or at the end of the request, whichever comes first. The completion size is
+Max_Payload_Size (register CONTROL.MPS), capped at 1 KB. The cap keeps a
+completion slot's hold time short enough for full-rate 4 KB reads, since a
+read starts only with the slots of all its lines free (section 6.4).
 Every completion but the last therefore ends on a 64-byte boundary. The
 fields of each completion are formed as follows:
 
@@ -336,7 +354,7 @@ The request's first enabled byte is found from First DW BE and its last from
 Last DW BE, or from First DW BE when Length is 1. A zero-length read (Length 1,
 First DW BE 0000) reads one line and returns one CplD with Length 1, Byte
 Count 1 and Lower Address at the addressed DW. Completions after the first
-start on an MPS boundary, so their Lower Address is 0.
+start on a boundary of the completion size, so their Lower Address is 0.
 
 The example below is a 3DW MRd at address 0x3034 with Length 100, First DW BE
 1100 and Last DW BE 0011, at the reset value of MPS (256 bytes). Its first
@@ -585,7 +603,8 @@ Offset         Name                Access  Reset         Fields
 ============== =================== ======= ============= ==================================================
 
 Window n runs from 0 to 7, so the window registers fill offsets 0x100 to
-0x1FF. The MPS field selects Max_Payload_Size as follows.
+0x1FF. The MPS field selects Max_Payload_Size as follows. Completions are
+never longer than 1 KB (section 3.3).
 
 ======= ======= ======= ======= ======= ======= ===========
 MPS     0       1       2       3       4       5 to 7
@@ -602,12 +621,17 @@ No event is lost. Every counter wraps from 0xFFFF to 0.
 ---------------------
 
 Window registers, COMPLETER_ID and the counters live beside the decoder, so a
-configuration write takes effect for every request accepted after it. Line
-requests already cut keep the values they were cut with.
+configuration write takes effect for every request accepted after it.
+Requests that have left the decoder keep the values they were decoded with.
+This holds for a read that waits in the non-posted queue (section 6.4), whose
+window, translated address and COMPLETER_ID are those in force when it was
+decoded. The completion of a CfgWr0 that writes COMPLETER_ID carries the
+value from before the write.
 
 NODE_ID reaches the core domain through a synchronizer. It may be changed
 only while no request is outstanding (``chi_link_txsactive`` low and every
-completion sent). MPS may be changed only while no memory read is outstanding.
+completion sent). MPS may be changed only while no memory read is outstanding,
+and a read that waits in the non-posted queue counts as outstanding.
 Otherwise the SrcID of flits in flight, or the completion boundaries of reads
 in flight, are not defined.
 
@@ -687,15 +711,25 @@ Resource                  Size        Taken by                Effect when full
 Skid buffer               2 beats     Every TLP beat          ``pcie_rx_ready`` low
 Request FIFO              16 lines    Every line request      Line cutting waits
 Write data buffer         64 lines    Every write line        Write line cutting waits
-Completion data buffer    128 lines   Every read line         Read line cutting waits
+Completion data buffer    128 lines   Every read line         The next non-posted TLP waits
+Completion descriptors    16 TLPs     Every non-posted TLP    The next non-posted TLP waits
+Non-posted queue          NP_DEPTH    Every waiting           ``pcie_rx_np_ready`` low
+                                      non-posted TLP
 Request tracker           35 entries  Every line request      FIFO read waits
 REQ and TXDAT L-credits   15 each     Every flit              Flit waits
 ========================= =========== ======================= ======================================
 
-Line requests are cut in stream order, so a request that waits holds every
-later request behind it, writes included. The controller must therefore not
-make ``pcie_cpl_ready`` wait on the inbound stream. The tracker size is the
-parameter TRACKER_ENTRIES, 35 in the base revision.
+Line requests are cut in stream order, except that a non-posted TLP that
+cannot start waits in a non-posted queue of NP_DEPTH (4) TLPs and lets later
+posted TLPs pass. A posted TLP whose first line has been cut is finished
+before the queue head starts. A non-posted TLP starts only when one completion descriptor and, for
+a mapped MRd, the completion slots of all its lines are free, so a read that
+has started never waits for a slot. Non-posted TLPs start in stream order and
+never before an older posted TLP. The completion resources are freed only as
+completions leave on ``pcie_cpl_*``, and with the non-posted queue they hold up
+only non-posted TLPs, through ``pcie_rx_np_ready``. The other resources are
+freed by the CHI port alone. The tracker size is the parameter
+TRACKER_ENTRIES, 35 in the base revision.
 
 6.5 Retry and protocol credits
 ------------------------------
@@ -759,18 +793,28 @@ transfer while the logic behind it is in reset.
 
 A reset of ``rst_pcie_n`` alone in mid-traffic has the following outcome:
 
-* From the first ``clk_pcie`` edge after ``rst_pcie_n`` falls, ``pcie_rx_ready``
-  and ``pcie_cpl_valid`` are low. Every request in the PCIe domain is lost, and
-  no completion is sent for any request accepted before the reset.
+* The PCIe domain enters reset on the third ``clk_pcie`` edge after
+  ``rst_pcie_n`` falls, and from the fourth edge ``pcie_rx_ready``,
+  ``pcie_rx_np_ready`` and ``pcie_cpl_valid`` are low. A transfer on the first
+  three edges is taken as before the reset. Every request in the PCIe domain
+  is then lost, no completion starts for any request accepted before the
+  reset, and a completion in progress is cut off without its last beat. The
+  controller's transaction layer is reset with ``rst_pcie_n`` and discards it.
 * Every register returns to its reset value, and UNMAPPED_WR_DROPS and
   POISONED_WR_DROPS are cleared. WRITE_RESP_ERRS and STRAY_RESPONSES keep
   their counts.
-* The core domain keeps running. Every line request whose REQ flit has been
-  sent and not cancelled is finished on the CHI port. A write sends its data
-  from the write buffer, so the line is written. A read takes its CompData and
-  discards it. Retries and grants are handled as usual. Every line request not
-  yet issued, or cancelled and waiting to issue again, is dropped and never
-  appears on the CHI port.
+* The core domain keeps running. Every write line already in the tracker is
+  finished on the CHI port under the rules of section 6, whether it has been
+  issued, waits for an older write to the same line, or was cancelled and
+  waits to issue again. It sends its data from the write buffer, so the line
+  is written. Every read line whose REQ flit has been sent is finished, and its
+  CompData is discarded. Retries and grants are handled as usual, so a read
+  that waits for its PCrdGrant is resent. Read lines not yet issued, and every
+  line request not yet in the tracker, are dropped and never appear on the CHI
+  port.
+* The write lines performed are therefore the first n write lines accepted
+  before the reset, for some n, so a write is never observable without every
+  older write. Which n is not defined.
 * NODE_ID in the core domain keeps its value from before the reset until the
   drain has finished, so flits in flight keep their SrcID.
 * ``pcie_rx_ready`` stays low until the drain has finished and rises no later
@@ -785,13 +829,18 @@ start afresh, and no slot still owned by a drained request is reused.
 7.3 Reset of the core domain alone
 ----------------------------------
 
-``rst_core_n`` is the reset of the CHI port, and the CHI link partner must be
-reset with it, so no fabric transaction outlives it. A reset of ``rst_core_n``
+``rst_core_n`` is the reset of the CHI port. The reset that asserts it must
+also clear every home node, mesh buffer and crosspoint that can hold a
+transaction of this port, so no fabric transaction outlives it. The bridge
+keeps no record across the reset, and a response to an old TxnID would be
+taken for the new request that holds the entry. A reset of ``rst_core_n``
 alone in mid-traffic has the following outcome:
 
-* From the first ``clk_core`` edge after ``rst_core_n`` falls, every CHI output
-  is low, the tracker is empty, and every L-credit count is zero. CHI inputs
-  are ignored until the link is activated again.
+* The core domain enters reset on the third ``clk_core`` edge after
+  ``rst_core_n`` falls. From the fourth edge every CHI output is low, the
+  tracker is empty, and every L-credit count is zero. A flit sent on the first
+  three edges goes to a partner that is itself in reset. CHI inputs are
+  ignored until the link is activated again.
 * ``pcie_rx_ready`` falls within 8 ``clk_pcie`` cycles of ``rst_core_n``
   falling. A request accepted in those cycles is treated as outstanding.
 * Every memory read accepted before ``pcie_rx_ready`` fell either completes as
@@ -802,8 +851,8 @@ alone in mid-traffic has the following outcome:
 * Every configuration request and every request answered with UR gets its
   usual completion. Completion order is kept (section 3.6).
 * A write accepted before the reset may or may not have been performed, line
-  by line. Because the partner is reset too, the bench leaves those lines out
-  of its memory image.
+  by line. Because the home nodes are reset too, the bench leaves those lines
+  out of its memory image.
 * Registers, UNMAPPED_WR_DROPS and POISONED_WR_DROPS keep their values.
   WRITE_RESP_ERRS and STRAY_RESPONSES read zero once the cleared counts have
   crossed.

@@ -49,6 +49,8 @@ Header decoder             clk_pcie      Type, length, address, byte enables, re
                                          attributes, TH and PH
 Attribute mapper           clk_pcie      Eight windows, No Snoop to CHI attributes, register block,
                                          unsupported-request detection
+Non-posted queue           clk_pcie      NP_DEPTH decoded non-posted TLPs that wait for completion
+                                         resources while posted TLPs pass, ``pcie_rx_np_ready``
 Split engine               clk_pcie      64-byte line requests, 512-bit rotate and carry register,
                                          write into the write data buffer
 Request FIFO               both          16 line requests in flip-flops, Gray pointers
@@ -97,6 +99,37 @@ the read-latency bound are the critical paths that pipelining cannot remove.
 Reads and posted writes share one REQ channel, one split engine and one
 tracker allocation per cycle, so one line per cycle each way holds for each
 direction alone, and mixed traffic shares one request per cycle.
+
+1.5 Posted and non-posted traffic
+---------------------------------
+
+A read needs completion resources that are freed only as completions leave on
+``pcie_cpl_*``, and the controller may hold ``pcie_cpl_ready`` low behind its
+own posted traffic towards the link. If a read then stopped the inbound
+stream, the posted writes behind it could not enter, and a bridge below the
+controller that accepts its downstream write only after upstream writes have
+drained would never move again. PCIe lets posted requests pass non-posted
+ones to avoid this.
+
+Non-posted TLPs therefore leave the decoder either straight into the split
+engine, when nothing waits and it can start them, or into a queue of NP_DEPTH
+entries. A queued TLP keeps its decoded fields, so it is cut with the windows
+that were in force when it was decoded. A non-posted TLP starts only when one
+completion descriptor and, for a mapped read, the completion slots of all its
+lines are free, so a read that has started never waits for a slot. The queue
+head goes first whenever it can start, and a posted TLP at the decoder output
+is cut while the head waits. Because the queue is filled from the decoder in
+stream order, a non-posted TLP never starts before an older posted TLP, and
+non-posted TLPs start in stream order, which is the completion order.
+Configuration registers are written and read as the request leaves the
+decoder, so register effects keep stream order even when the completion
+waits.
+
+The controller starts a non-posted TLP only while ``pcie_rx_np_ready`` is
+high. The flag is registered and counts every non-posted TLP between the pins
+and the queue as queued, so the queue never overflows and the decoder never
+waits for it (section 9.10). The idle read path bypasses the queue and keeps
+the budget of section 1.3.
 
 
 2. Ordering, hazards, retry and cancel
@@ -306,22 +339,38 @@ cycle late and halve the completion rate.
 6.1 Reset of each domain
 ------------------------
 
-Each reset is asserted asynchronously and released through a two-stage
-synchronizer of its own clock. All other flip-flops reset synchronously,
-because ASAP7 has no scan flip-flop with an asynchronous reset. In test mode
-the synchronized reset follows the port. Only control state is reset. Wide
-data registers that are always written before they are read have no reset.
+Each reset is asserted asynchronously into a two-stage synchronizer of its
+own clock and released through it. Two clocked stages without reset follow,
+and only their output is distributed. All other flip-flops reset
+synchronously, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Without the two stages, the asynchronous assertion would reach the data pins
+of those flip-flops at any point of the cycle, where no setup or hold check
+applies, and a register could leave reset one cycle before its neighbours (a
+write-buffer address cleared while its write enable still captures 1). With
+them, both edges of the distributed reset are timed paths, and the logic
+enters reset on the third edge after the port falls. In test mode the
+distributed reset follows the port. Only control state is reset. Wide data
+registers that are always written before they are read have no reset.
 
 A reset of ``clk_pcie`` alone clears the PCIe side and its registers. The core
-side keeps its state, drops every line request not yet issued, finishes every
-fabric transaction already issued, sending write data from the buffer and
-discarding read data, and then reports that it has drained. Only then are the
+side keeps its state and stops reading the request FIFO. It finishes every
+write line in the tracker under the rules of section 2, whether issued, held
+by an older write to its line, or cancelled and waiting to reissue, sending
+its data from the buffer. It finishes every issued read and discards its
+data, drops the reads not yet issued, and then reports that it has drained.
+A write held in the tracker is older than every request still in the FIFO,
+so the writes performed are the oldest ones, and a younger write never
+becomes observable without an older one. Dropping a held write while a
+younger one that already holds its DBID is finished would break that. Only then are the
 crossing pointers of both sides reset and ``pcie_rx_ready`` released, so no
 buffer slot is reused while an old entry owns it (section 6.2). The core side
 keeps its last NODE_ID while it drains.
 
-A reset of ``clk_core`` is the reset of the mesh port, and the CHI link
-partner is reset with it, so no transaction outlives it. The link restarts
+A reset of ``clk_core`` is the reset of the mesh port. The reset event must
+also clear every home node, mesh buffer and crosspoint that can hold a
+transaction of this port, so no transaction outlives it. The bridge keeps no
+record of its transactions across the reset, and an old CompData would
+otherwise be taken for the new request that holds its TxnID. The link restarts
 through the activation handshake with L-credits counted from zero. The PCIe
 side answers every outstanding read with a Completer Abort, keeps its
 configuration and UR completions, forgets the line requests in flight and
@@ -348,9 +397,9 @@ Signal                   Side        Meaning
 ``core_lost``            PCIe        ``run`` fell while ``up`` was high, outstanding reads are
                                      aborted
 ``abort_done``           PCIe        Every outstanding read has its Completer Abort
-``drain_req``            core        ``up`` fell while ``run`` was high, issued transactions are
-                                     finished
-``drain_done``           core        Every issued transaction has finished
+``drain_req``            core        ``up`` fell while ``run`` was high, the tracker's writes and
+                                     issued reads are finished (section 6.1)
+``drain_done``           core        No tracker entry is left
 Up-seen-low flag         core        Set while synchronized ``up`` is low, cleared once ``run``
                                      has been high for 3 cycles, no reset
 ``xing_srst_n``, PCIe    PCIe        Crossing reset of the PCIe side
@@ -412,26 +461,26 @@ that simulation the drain takes 20 ``clk_core`` cycles and the abort 10
 ====================================== ============================================================== ================
 Case                                   Sequence                                                       Unit run
 ====================================== ============================================================== ================
-Power-up, both released together       ``up`` rises 17 cycles after the release, 2 in the reset       22 cycles after
+Power-up, both released together       ``up`` rises 19 cycles after the release, 4 in the reset       24 cycles after
                                        synchronizer and 15 with both signals low, then ``run`` and    the release
                                        ``traffic_en`` follow
-Both resets, 0.3 ns                    ``up`` and ``run`` fall at once, then the power-up sequence    22.9 ns
-                                       follows
-PCIe reset alone, 0.3 ns or 3 cycles   ``up`` falls at once, the core side drains and lowers ``run``, 47.9 ns
-                                       the PCIe crossing reset is asserted 8 cycles after ``run`` is
-                                       seen low, and ``up`` rises 7 cycles after that
-PCIe reset alone, 500 cycles           As above, with the count of cycles starting at the release     522.9 ns
-PCIe reset alone, 1,000-cycle drain    As above, with ``run`` held until the last issued              1,024.9 ns
-                                       transaction finishes
-Core reset alone, 0.3 ns or 3 cycles   ``run`` and the core crossing reset fall at once, the PCIe     35.9 ns
-                                       side asserts ``core_lost``, aborts the outstanding reads and
-                                       lowers ``up``, then the power-up sequence follows
-Core reset alone, 500 cycles           ``up`` falls and rises again during the reset, the flag        511.9 ns
+Both resets, 0.3 ns                    ``up`` and ``run`` fall on the third edge, then the power-up   24.9 ns
+                                       sequence follows
+PCIe reset alone, 0.3 ns or 3 cycles   ``up`` falls on the third edge, the core side drains and       49.9 ns
+                                       lowers ``run``, the PCIe crossing reset is asserted 8 cycles
+                                       after ``run`` is seen low, and ``up`` rises 7 cycles after that
+PCIe reset alone, 500 cycles           As above, with the count of cycles starting at the release     524.9 ns
+PCIe reset alone, 1,000-cycle drain    As above, with ``run`` held until the last tracker entry       1,026.9 ns
+                                       finishes
+Core reset alone, 0.3 ns or 3 cycles   ``run`` and the core crossing reset fall on the third edge,    37.9 ns
+                                       the PCIe side asserts ``core_lost``, aborts the outstanding
+                                       reads and lowers ``up``, then the power-up sequence follows
+Core reset alone, 500 cycles           ``up`` falls and rises again during the reset, the flag        514.9 ns
                                        keeps the low phase, and ``run`` rises 7 cycles after the
                                        release
-Core reset alone, 1,000-cycle abort    As the short core reset, with ``up`` held until every          1,025.9 ns
+Core reset alone, 1,000-cycle abort    As the short core reset, with ``up`` held until every          1,027.9 ns
                                        Completer Abort is sent
-Core reset during a drain              ``run`` falls by reset, no abort is needed because ``up`` is   57.9 ns, core
+Core reset during a drain              ``run`` falls by reset, no abort is needed because ``up`` is   59.9 ns, core
                                        already low, and the power-up sequence follows                 reset 5 ns
                                                                                                       after the PCIe
                                                                                                       reset
@@ -441,12 +490,16 @@ Core reset within 3 cycles of run      The PCIe side may miss the ``run`` pulse,
                                        set, and ``run`` rises again after the release
 ====================================== ============================================================== ================
 
-A random part of the same simulation, run with several seeds, applies 31,000
-resets of either domain or both at random times and finds no deadlock and no
-pointer reuse. ``pcie_rx_ready`` is high only while
-``traffic_en`` is high. From a release, from ``drain_done`` or from
-``abort_done``, the sequence takes 22 to 24 ``clk_pcie`` cycles in the unit
-run, within the 32 cycles that the interface specification allows.
+A random part of the same simulation applies 1,000 resets of either domain
+or both at random times for each seed. With the four-stage reset synchronizers
+it was run with seeds 1 to 3 and found no deadlock and no pointer reuse. The
+figures above are from that run; before the two clocked stages were added,
+every figure was 2 ns shorter and 31,000 random resets were applied.
+``pcie_rx_ready`` is high only while ``traffic_en`` is high. From a release,
+from ``drain_done`` or from ``abort_done``, the sequence takes 22 to 25
+``clk_pcie`` cycles in the unit run, within the 32 cycles that the interface
+specification allows. The unit simulation is a scratch bench and is not part
+of the repository.
 
 
 7. Test
@@ -809,7 +862,8 @@ against the estimate of about 600.
 9.5 Pins
 --------
 
-Each half of the west edge carries 644 pins of one stream over 102 um, where
+Each half of the west edge carries 644 or 645 pins of one stream over 102 um
+(the inbound half has ``pcie_rx_np_ready`` as well), where
 there are 2,125 M4 and 1,594 M6 tracks. With the pins shared between the two
 layers, each pin has about 6 M4 or 5 M6 tracks. The east edge carries 1,547
 pins in three sections whose lengths follow their pin counts. TXDAT takes 660
@@ -835,13 +889,30 @@ steps the ``clk_core`` phase in 20 steps of 50 ps and passes, with at least
 
 A read line holds its completion slot from its split to the transfer of its
 beat. That is 5 cycles to cross the FIFO, 2 to issue, the fabric latency L, 2
-to capture and write the line, 4 to publish the fill pointer, up to MPS/64 - 1
-waiting for the rest of its completion, and 4 to read the buffer and send the
-beat, about L + 16 + MPS/64 cycles. The builder waits for every line of a
-completion because a failing line replaces the whole completion. At the read
-bound of L = 31, this is 51 slots at 256 bytes and 111 at 4,096 bytes, so the
-128 slots cover every MPS with 17 to spare at the largest. These figures are
+to capture and write the line, 4 to publish the fill pointer, up to C/64 - 1
+waiting for the rest of its completion of C bytes, and 4 to read the buffer
+and send the beat, about L + 16 + C/64 cycles. The builder waits for every
+line of a completion because a failing line replaces the whole completion.
+
+A read starts only when the slots of all its lines are free (section 1.5), so
+back-to-back 4 KB reads of 64 lines each can start one every 64 cycles only
+if a read's last slot is free again two reads later, 128 cycles after its
+first line was cut. The last line is cut 63 cycles after the first and holds
+its slot L + 16 + C/64 cycles, which gives L + C/64 <= 49. With C at 4,096
+bytes that would allow no fabric latency at all, so a completion is capped at
+1 KB whatever Max_Payload_Size is. At C = 1,024 the bound is L <= 33, which
+covers the read bound of L = 31 of section 9.9. The bench run ``read_mps``
+measures 1,000 lines per 1,000 cycles at MPS 1,024, 2,048 and 4,096 bytes
+(without the cap, 883 and 723 at the two larger sizes). The slot figures are
 estimates.
+
+The 16 completion descriptors bound reads of one line. A descriptor is held
+from the split to the last beat of its completion, about L + 17 cycles for a
+64-byte read, so such reads run at about 16 / (L + 17) lines per cycle, 348
+per 1,000 cycles at L = 31. The one-line-per-cycle figure therefore holds for
+reads of at least 4 lines at L = 31. This limit is not new with the
+non-posted queue, and more descriptors were not added, because each holds
+about 100 flip-flops.
 
 9.8 Write slots
 ---------------
@@ -882,6 +953,36 @@ Up to 31        1,000        1,000
 Above the bound the measured rates are 2% to 4% below the prediction.
 
 
+9.10 Non-posted queue
+---------------------
+
+The non-posted queue holds NP_DEPTH = 4 decoded TLPs of 151 bits each. The
+controller may start a non-posted TLP on an edge where ``pcie_rx_np_ready``
+is high, and the flag is formed as follows.
+
+::
+
+    pcie_rx_np_ready <= traffic_en && (pending + arrival + pcie_rx_np_ready < NP_DEPTH)
+
+``pending`` counts non-posted TLPs from the cycle after their sop beat is in
+the input register to the cycle after they start in the split engine, and
+``arrival`` is 1 while a newly taken non-posted sop beat is in the input
+register. When the flag for the next cycle is formed, at most two taken TLPs
+are missing from ``pending``: the one in the input register and one that the
+flag now shown may let in on the coming edge. Raising the flag admits one
+more, so at most NP_DEPTH non-posted TLPs lie between the pins and the split
+engine, and the queue has room for each one that reaches the decoder output.
+Starts are subtracted a cycle late, which only delays a rise of the flag. A
+controller that ignores the flag overflows nothing: the decoder then holds a
+non-posted TLP while the queue is full, as before the queue existed.
+
+Four entries is the least depth at which one non-posted TLP can start per
+cycle, since ``pending``, ``arrival`` and the flag are each 1 in that steady
+state. With descriptors raised to 64 in an experiment, back-to-back 64-byte
+reads ran at 1,000 lines per 1,000 cycles at a depth of 4 and 500 at a depth
+of 2. With the 16 descriptors of this revision the descriptors bind first
+(section 9.7). The queue adds 619 flip-flops.
+
 10. RTL freeze and outline
 ==========================
 
@@ -910,3 +1011,13 @@ The core width and height are rounded to whole sites (0.054 um) and rows
 (0.270 um), so the core is 5 um2 under the exact figure and the utilization at
 the floorplan reads 48.01%. The die area of 28,424 um2 is the figure to join
 the limits as the goal on ``die_area_um2``.
+
+After the freeze, the second review of the design review's section 2 changed
+the RTL in three places, each with its finding as the reason: the non-posted
+queue and ``pcie_rx_np_ready`` (DR-16), the tracker's drain in a PCIe reset
+(DR-17) and the two clocked stages of each reset synchronizer (DR-20), with
+completions capped at 1 KB (DR-21). The outline was kept. The floorplan
+script now takes the frozen 780 rows of 2,434 sites instead of deriving them,
+and the changed netlist of 55,973 synthesized cells fills that core to 49.57%
+at the floorplan. The floorplan check allows a later netlist up to 2 points
+above the 48% target.
