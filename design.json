@@ -79,7 +79,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=read_mps",
       "+test=core_reset",
       "+test=pcie_reset",
       "+test=reverse",
@@ -90,12 +89,7 @@
       "+test=backpressure",
       "+test=config",
       "+test=random +seed=1",
-      "+test=random +seed=2",
-      "+test=cancel_comp",
-      "+test=np_bypass",
-      "+test=pcie_reset_order",
-      "+test=core_reset_home",
-      "+test=core_reset_replay"
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",

@@ -245,7 +245,12 @@ A second review of the plan, made after the first sign-off, worked the six
 cases below through it. Each case was turned into a directed bench run or a
 timing check and run on the design as it stood, the signed-off base revision
 (commit 0d28eaf), and again on the changed design. Cases that failed were fixed
-at their cause. The result column gives both outcomes.
+at their cause. The result column gives both outcomes. Sign-off runs at most
+12 bench runs, so each new case is a part of an existing run and can also be
+run alone with ``+test=NAME``: ``cancel_comp`` runs within ``retry``,
+``np_bypass`` within ``backpressure``, ``pcie_reset_order`` within
+``pcie_reset``, ``core_reset_home`` and ``core_reset_replay`` within
+``core_reset``, and ``read_mps`` (section 3) within ``workload``.
 
 .. list-table::
    :header-rows: 1
