@@ -46,7 +46,7 @@ ci:
 signoff: final gds handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	for check in check-floorplan check-resets check-xprop check-scan check-clocks equiv-final; do \
+	for check in check-floorplan check-resets check-xprop check-scan check-clocks check-handoff equiv-final; do \
 	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
@@ -111,6 +111,32 @@ check-resets-bad:
 	  echo "reset check refused the synchronizer that feeds a data pin"; \
 	else \
 	  echo "reset check failed for another reason"; cat $(BUILD)/$(DESIGN)/checks/resets/bad.log; exit 1; \
+	fi
+
+# Hand-off views against each other and the routed layout
+HANDOFF_DIR := $(BUILD)/$(DESIGN)/handoff
+
+.PHONY: check-handoff check-handoff-bad
+check-handoff: $(HANDOFF_DIR)/$(DESIGN).gds
+	$$PYTHON_EXE scripts/handoff_check.py $(HANDOFF_DIR) $(BUILD)/$(DESIGN)/layout/final.def
+
+# A fast view written with the slow delays and an abstract that lost a pin
+# must both be refused
+check-handoff-bad: $(HANDOFF_DIR)/$(DESIGN).gds
+	@rm -rf $(BUILD)/$(DESIGN)/checks/handoff_bad
+	@mkdir -p $(BUILD)/$(DESIGN)/checks/handoff_bad
+	@for view in $(HANDOFF_DIR)/*; do ln -s $(abspath $$view) $(BUILD)/$(DESIGN)/checks/handoff_bad/; done
+	@cd $(BUILD)/$(DESIGN)/checks/handoff_bad && rm $(DESIGN)_fast.lib $(DESIGN).lef && \
+	  ln -s $(abspath $(HANDOFF_DIR))/$(DESIGN)_slow.lib $(DESIGN)_fast.lib && \
+	  sed '/^  PIN scan_en$$/,/^  END scan_en$$/d' $(abspath $(HANDOFF_DIR))/$(DESIGN).lef > $(DESIGN).lef
+	@if $$PYTHON_EXE scripts/handoff_check.py $(BUILD)/$(DESIGN)/checks/handoff_bad \
+	  $(BUILD)/$(DESIGN)/layout/final.def > $(BUILD)/$(DESIGN)/checks/handoff_bad.log 2>&1; then \
+	  echo "hand-off check passed broken views"; exit 1; \
+	elif grep -q 'FAIL  lef_pins' $(BUILD)/$(DESIGN)/checks/handoff_bad.log && \
+	     grep -q 'FAIL  corners' $(BUILD)/$(DESIGN)/checks/handoff_bad.log; then \
+	  echo "hand-off check refused the broken views"; \
+	else \
+	  echo "hand-off check failed for another reason"; cat $(BUILD)/$(DESIGN)/checks/handoff_bad.log; exit 1; \
 	fi
 
 # -----------------------------------------------------------------------------
