@@ -19,8 +19,24 @@ synth: $(SYNTH_NET)
 # Synthesis
 # -----------------------------------------------------------------------------
 
+# Synthesis follows the content of its inputs, not their dates. The stamp
+# holds a digest of the script, the RTL in its order and the SDC, and is
+# rewritten only when that digest changes, so an edit of design.json that
+# leaves the RTL list alone starts nothing.
+SYNTH_STAMP := $(SYNTH_DIR)/inputs.sha256
+
+.PHONY: synth-inputs
+synth-inputs:
+	@mkdir -p $(SYNTH_DIR)
+	@{ echo $(RTL_FILES) $(SYNTH_SDC); cat tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC); } \
+	  | sha256sum > $(SYNTH_STAMP).new
+	@if cmp -s $(SYNTH_STAMP).new $(SYNTH_STAMP); then rm $(SYNTH_STAMP).new; \
+	  else mv $(SYNTH_STAMP).new $(SYNTH_STAMP); fi
+
+$(SYNTH_STAMP): synth-inputs ;
+
 # The netlist is removed on failure, so a later stage never reads a stale one
-$(SYNTH_NET): tools/synth.tcl design.json $(RTL_FILES) $(SYNTH_SDC)
+$(SYNTH_NET): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) gatesyn tools/synth.tcl $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC) $(RTL_FILES) \
 	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 40 $(SYNTH_DIR)/synth.log; rm -f $@; exit 1; }
