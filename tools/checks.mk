@@ -130,3 +130,69 @@ check-scan-bad: $(CHECKS_DIR)/asap7_cells.v $(SCAN_NETLIST) $(SCAN_TB) scripts/s
 	else \
 	  echo "check-scan-bad: FAIL the swapped chains are not refused"; exit 1; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Link handshake simulation
+# -----------------------------------------------------------------------------
+
+.PHONY: check-link check-link-bad
+
+LINK_TB    := tests/cases/link_tb.sv
+LINK_BAD   := tests/cases/link_bad.patch
+LINK_SEEDS := 1 2 3
+LINK_RTL   := $(addprefix rtl/,iob_pkg.sv iob_sync.sv iob_reset_sync.sv \
+                iob_link_ctrl_pcie.sv iob_link_ctrl_core.sv iob_req_fifo.sv \
+                iob_fill_ptr.sv iob_gray_rx.sv)
+
+# link_sim(folder, RTL files, seeds): one run and log a seed, with the CASE
+# lines of the first seed. The seed goes to the simulator and to the bench.
+# A seed's status is 0 only when its run exits 0 and its last line from the
+# bench is the pass line.
+define link_sim
+	@mkdir -p $(1)
+	@printf '%s\n' $(2) $(LINK_TB) > $(1)/files.f
+	@for seed in $(3); do \
+	  log=$(1)/seed$$seed.log; \
+	  start=$$SECONDS; \
+	  timeout $(SIM_TIMEOUT) poppy sim -nospecify --seed $$seed -f $(1)/files.f \
+	    --top link_tb +seed=$$seed > $$log 2>&1; \
+	  status=$$?; \
+	  if [ $$seed = $(firstword $(3)) ]; then grep '^CASE' $$log; fi; \
+	  grep -vE '^(CASE|STRESS|link:)|note:|warning' $$log | head -n 10; \
+	  grep -E '^(STRESS|link: errors)' $$log | sed "s/^/seed $$seed: /"; \
+	  echo "seed $$seed: simulation exit $$status after $$((SECONDS - start)) s, log $$log"; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^link:' $$log | tail -n 1)" = 'link: PASS' ]; then \
+	    echo 0; else echo 1; fi > $(1)/seed$$seed.status; \
+	done
+endef
+
+check-link: $(LINK_RTL) $(LINK_TB)
+	@rm -rf $(CHECKS_DIR)/link
+	$(call link_sim,$(CHECKS_DIR)/link,$(LINK_RTL),$(LINK_SEEDS))
+	@failed=0; \
+	for seed in $(LINK_SEEDS); do \
+	  [ "$$(cat $(CHECKS_DIR)/link/seed$$seed.status 2>/dev/null)" = 0 ] || failed=1; \
+	done; \
+	if [ $$failed = 0 ]; then \
+	  echo "check-link: PASS seeds $(LINK_SEEDS) end with link: PASS"; \
+	else \
+	  echo "check-link: FAIL"; exit 1; \
+	fi
+
+# The bad copy keeps the core side's up-seen-low flag set, so the core side
+# restarts after its own reset without the joint pointer reset. The run must
+# reach its end and report stale or repeated rows.
+check-link-bad: $(LINK_RTL) $(LINK_TB) $(LINK_BAD)
+	@rm -rf $(CHECKS_DIR)/link_bad
+	@mkdir -p $(CHECKS_DIR)/link_bad/rtl
+	cp $(LINK_RTL) $(CHECKS_DIR)/link_bad/rtl/
+	patch -s -p1 -d $(CHECKS_DIR)/link_bad < $(LINK_BAD)
+	$(call link_sim,$(CHECKS_DIR)/link_bad,$(addprefix $(CHECKS_DIR)/link_bad/,$(LINK_RTL)),1)
+	@log=$(CHECKS_DIR)/link_bad/seed1.log; \
+	if [ "$$(cat $(CHECKS_DIR)/link_bad/seed1.status)" != 0 ] \
+	   && grep -q '^STRESS' $$log && grep -q '^link: errors [1-9]' $$log \
+	   && grep -qE 'POP ERROR|DUPLICATE POP' $$log; then \
+	  echo "check-link-bad: PASS the restart without the joint reset is caught"; \
+	else \
+	  echo "check-link-bad: FAIL the restart without the joint reset is not caught"; exit 1; \
+	fi
