@@ -46,7 +46,7 @@ ci:
 signoff: final gds handoff
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) || status=1; \
-	for check in check-floorplan check-resets check-xprop check-scan check-clocks check-handoff equiv-final; do \
+	for check in check-floorplan check-resets check-link check-xprop check-scan check-clocks check-handoff equiv-final; do \
 	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status

@@ -476,8 +476,8 @@ Core reset alone, 0.3 ns or 3 cycles   ``run`` and the core crossing reset fall 
                                        the PCIe side asserts ``core_lost``, aborts the outstanding
                                        reads and lowers ``up``, then the power-up sequence follows
 Core reset alone, 500 cycles           ``up`` falls and rises again during the reset, the flag        514.9 ns
-                                       keeps the low phase, and ``run`` rises 7 cycles after the
-                                       release
+                                       keeps the low phase, and ``run`` rises 12 cycles after the
+                                       release (4 in the synchronizer, 7 low, 1 register)
 Core reset alone, 1,000-cycle abort    As the short core reset, with ``up`` held until every          1,027.9 ns
                                        Completer Abort is sent
 Core reset during a drain              ``run`` falls by reset, no abort is needed because ``up`` is   59.9 ns, core
@@ -491,15 +491,16 @@ Core reset within 3 cycles of run      The PCIe side may miss the ``run`` pulse,
 ====================================== ============================================================== ================
 
 A random part of the same simulation applies 1,000 resets of either domain
-or both at random times for each seed. With the four-stage reset synchronizers
-it was run with seeds 1 to 3 and found no deadlock and no pointer reuse. The
-figures above are from that run; before the two clocked stages were added,
-every figure was 2 ns shorter and 31,000 random resets were applied.
-``pcie_rx_ready`` is high only while ``traffic_en`` is high. From a release,
-from ``drain_done`` or from ``abort_done``, the sequence takes 22 to 25
-``clk_pcie`` cycles in the unit run, within the 32 cycles that the interface
-specification allows. The unit simulation is a scratch bench and is not part
-of the repository.
+or both at random times for each seed. ``make check-link`` runs the
+simulation with seeds 1 to 3 and finds no deadlock and no pointer reuse, and
+``make check-link-bad`` shows it catching a core side that restarts without
+the joint pointer reset. The figures above are from seed 1. Before the two
+clocked stages were added every figure was 2 ns shorter.
+``pcie_rx_ready`` is high only while ``traffic_en`` is high. From a PCIe or
+joint release, from ``drain_done`` or from ``abort_done``, the sequence takes
+22 to 25 ``clk_pcie`` cycles in the unit run, and after the release of a core
+reset alone, with ``up`` already high, about 15. Both are within the 32
+cycles that the interface specification allows.
 
 
 7. Test

@@ -40,6 +40,8 @@ step "floorplan check fails on a bad input" make check-floorplan-bad
 step "SLVT check fails on a bad input" make check-vt-bad
 step "reset ports reach only their synchronizers" make check-resets
 step "reset path check fails on a bad input" make check-resets-bad
+step "link handshake through random resets" make check-link
+step "link check fails on a bad input" make check-link-bad
 step "no unknown control output after reset" make check-xprop
 step "reset check fails on a bad input" make check-xprop-bad
 step "scan shift through every chain" make check-scan THREADS=$threads
