@@ -53,7 +53,11 @@ define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells {fakeregfil
 
 add_pdn_stripe -grid macro_grid -layer M5 -width 0.12  -spacing 0.096 -pitch 2.16 -offset 0.9
 add_pdn_stripe -grid macro_grid -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 2.7
-add_pdn_stripe -grid macro_grid -layer M7 -width 0.544 -spacing 0.288 -pitch 4.32 -offset 1.08
+# The first M7 strap is centred 1.512 um inside the macro, because the two
+# abutting columns of the spine share their halos, and pdngen drops a strap
+# that lies in the neighbour's halo. At 1.08 um the mirrored column kept one
+# ground strap, and its macros had the worst static drop of the block.
+add_pdn_stripe -grid macro_grid -layer M7 -width 0.544 -spacing 0.288 -pitch 4.32 -offset 1.512
 
 add_pdn_connect -grid macro_grid -layers {M4 M5}
 add_pdn_connect -grid macro_grid -layers {M5 M6}
