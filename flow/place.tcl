@@ -19,8 +19,8 @@ global_placement -density $place_density -skip_initial_place \
 # -----------------------------------------------------------------------------
 
 # Groups of nearby loads each get a buffer at their centre, level by level,
-# until the port drives no more than the limit.
-proc buffer_groups {loads level} {
+# until the root drives no more than the limit.
+proc buffer_groups {loads level prefix} {
   global enable_fanout
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -42,8 +42,8 @@ proc buffer_groups {loads level} {
   for {set start 0} {$start < [llength $ordered]} {incr start $enable_fanout} {
     set group [lrange $ordered $start [expr {$start + $enable_fanout - 1}]]
     set index [llength $inputs]
-    set buffer [odb::dbInst_create $block $master scan_en_buffer_${level}_$index]
-    set net [odb::dbNet_create $block scan_en_${level}_$index]
+    set buffer [odb::dbInst_create $block $master ${prefix}_buffer_${level}_$index]
+    set net [odb::dbNet_create $block ${prefix}_${level}_$index]
     [$buffer findITerm Y] connect $net
     set sum_x 0
     set sum_y 0
@@ -93,7 +93,7 @@ foreach inst [$block getInsts] {
 set enable_fanout 32
 set level 0
 while {[llength $loads] >= $enable_fanout} {
-  set loads [buffer_groups $loads $level]
+  set loads [buffer_groups $loads $level scan_en]
   incr level
 }
 foreach iterm $loads {
@@ -117,6 +117,34 @@ global_connect
 
 set others [expr {[llength [$enable_net getITerms]] - [llength $loads]}]
 puts "place: scan_en tree of $level levels, [llength $loads] buffers and $others other loads at the port"
+
+# -----------------------------------------------------------------------------
+# Clock-gate test enable tree
+# -----------------------------------------------------------------------------
+
+# Synthesis leaves every clock gate's test enable on the one gate that
+# combines scan_en and test_mode. Both modes hold that net constant, so the
+# repair below does not see its slew, which sign-off still checks. It gets a
+# tree of its own the same way.
+set gate_loads {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gate_loads [$inst findITerm SE]
+  }
+}
+set gate_net [[lindex $gate_loads 0] getNet]
+set gate_count [llength $gate_loads]
+set level 0
+while {[llength $gate_loads] >= $enable_fanout} {
+  set gate_loads [buffer_groups $gate_loads $level clock_gate_enable]
+  incr level
+}
+foreach iterm $gate_loads {
+  $iterm disconnect
+  $iterm connect $gate_net
+}
+global_connect
+puts "place: clock-gate enable tree of $level levels for $gate_count gates, [llength $gate_loads] loads at the root"
 
 # -----------------------------------------------------------------------------
 # Electrical repair
