@@ -169,11 +169,11 @@ boundary:
 5.1 Outline
 -----------
 
-The block is a rectangle of 133.758 um by 212.490 um, with its long edges west
-and east. The core lies 1.08 um inside the die on every side and measures
-131.598 um by 210.330 um. These are the figures of the first placement, in
-which the outline is derived from the synthesized netlist at 48% starting
-utilization.
+The block is a rectangle of 133.596 um by 212.760 um (28,424 um2), with its
+long edges west and east. The core lies 1.08 um inside the die on every side
+and measures 131.436 um by 210.600 um. The outline was derived at RTL freeze
+from the synthesized netlist at 48% starting utilization and is kept for
+later netlists (Orcasta-IOB Specification, section 10).
 
 5.2 Pins
 --------
@@ -198,8 +198,8 @@ Ports                                              Edge       Position
 The bus pins are on M4 and M6 on the west and east edges. The clock and reset
 pins are on M4, and the scan and test pins on M5. ``scan_in[i]`` and
 ``scan_out[i]`` are spaced evenly from west to east, with ``scan_out[i]``
-directly below ``scan_in[i]``. The supply pins are the 18 M9 straps of the
-block's power mesh. Signals use M2 to M7 inside the block, and M8 and M9 carry
+directly below ``scan_in[i]``. The supply pins are the 24 M9 straps of the
+block's power mesh, 12 for each net. Signals use M2 to M7 inside the block, and M8 and M9 carry
 power.
 
 
@@ -233,14 +233,14 @@ The block has full scan with 16 chains that never mix clocks. Ten chains are
 on ``clk_pcie`` and six on ``clk_core``. Chain i runs from ``scan_in[i]`` to
 ``scan_out[i]``, and the chains are numbered by location from west to east,
 so the clocks do not take contiguous ranges of ``scan_in``. The assignment of
-the first placement is listed below. A new placement can change it, so the
+the layout of run R08 is listed below. A new placement can change it, so the
 test program takes it from the handed-off netlist.
 
 ============== ======================= ========================
 Clock          Chains                  Flip-flops per chain
 ============== ======================= ========================
-``clk_pcie``   0 to 7, 9, 10           1,092 to 1,093
-``clk_core``   8, 11 to 15             1,157 to 1,158
+``clk_pcie``   0 to 7, 9, 12           1,157
+``clk_core``   8, 10, 11, 13 to 15     1,160 to 1,161
 ============== ======================= ========================
 
 The first stages of the synchronizers and the two asynchronously reset stages
@@ -269,9 +269,14 @@ block's M9 supply pins adds to it and must be budgeted at the chip level.
 9. Hand-off views
 =================
 
-Each revision is handed off as the views listed below. The base revision and
-the revision with both ECOs are delivered. No hand-off view of either has
-been built yet.
+Each revision is handed off as the views listed below, built by ``make
+handoff``. The base revision and the revision with both ECOs are delivered.
+The views of the base revision are built, and ``make check-handoff`` holds
+them to each other and to the routed layout: pins and directions against
+the netlist's ports, the abstract's size against the die, both timing views
+against the ports, the fast view's clock-to-output below the slow one's, both
+modes' clocks in the SDC files, and the GDS's top cell and size. The views of
+the ECO revision are not built yet.
 
 =============== ==============================================================
 View            Content

@@ -507,9 +507,10 @@ cycles that the interface specification allows.
 =======
 
 Scan is full. Every flip-flop is on a chain except the first stage of each
-data synchronizer (70 flip-flops) and the 4 flip-flops of the two reset
-synchronizers, which have an asynchronous reset and no scan equivalent in the
-kit. After scan insertion, 17,872 flip-flops are scan flip-flops.
+data synchronizer (70 flip-flops) and the 4 asynchronously reset flip-flops
+of the two reset synchronizers, which have no scan equivalent in the kit. The
+two clocked stages behind each reset synchronizer are on the chains. After
+scan insertion, 18,532 flip-flops are scan flip-flops.
 
 The 16 chains are stitched by location on a first global placement, in
 stripes from west to east. They are shared between the clocks in proportion
@@ -519,19 +520,22 @@ clocks or ends on a synchronizer. Chain i runs from ``scan_in[i]`` on the
 north edge to ``scan_out[i]`` below it on the south edge, and the chains take
 their ports in the order of the mean x position of their flip-flops. The
 index of a chain therefore follows its location, not its clock. The chains of
-the first placement (commit bb9dde7) are listed below.
+the layout of run R08 (commit 58a8e98) are listed below.
 
 ============== ======================= ========================
 Clock          Chains                  Flip-flops per chain
 ============== ======================= ========================
-``clk_pcie``   0 to 7, 9, 10           1,092 to 1,093
-``clk_core``   8, 11 to 15             1,157 to 1,158
+``clk_pcie``   0 to 7, 9, 12           1,157
+``clk_core``   8, 10, 11, 13 to 15     1,160 to 1,161
 ============== ======================= ========================
 
 A new placement can change the assignment, so the test program takes it from
 the stitched netlist. ``scan_en`` reaches the scan enables through a
 two-level buffer tree placed by location, with a fanout of at most 32 at each
-level.
+level. The test enable of the 119 clock gates, the OR of ``scan_en`` and
+``test_mode``, gets a tree of its own in the same way. Both modes hold that
+net constant, so timing repair does not see its slew, which sign-off checks
+(run R07).
 
 The test ports are set as follows in each mode.
 
@@ -660,11 +664,20 @@ flow's drop estimate read 15.9%. The grid was then made denser and the M6
 straps now run over the macros at 5.4 um. Global routing still finds M6 at
 29% to 46% over the columns, inside the 75% of review finding DR-13.
 
+The two inner columns of the spine abut, and the grid generator drops a
+macro-grid strap that lies in the neighbour's halo. The first M7 strap of the
+macro grid is therefore centred 1.512 um inside each macro, which keeps two
+straps of each net over every macro in both orientations. At 1.08 um the
+mirrored column kept a single ground strap on M7, and sign-off read 2.07% of
+drop on VSS at one of its macros (run R06).
+
 Static IR drop must stay within 2% per rail, which is 12.6 mV at 0.63 V,
 counting 3 mW for each macro. At 0.63 V that is 4.8 mA per macro and 86 mA for
 all 18, of which the six macros of one column draw 29 mA. The flow's own
 estimate on the routed layout of commit 756a3bc reads 0.84% on VDD and 1.12%
-on VSS. Sign-off's drop analysis is reported in the run records.
+on VSS. Sign-off's analysis works at 0.7 V with the workload's activity, in
+which each write-buffer macro draws 8.5 mW (run R06), so its figures are
+higher. They are reported in the run records.
 
 8.4 Placement and global route
 ------------------------------
