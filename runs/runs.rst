@@ -16,6 +16,9 @@ R02   bb9dde7  detailed placement  -32.3     -60.5      n/a     0         n/a   
 R03   bea142f  detailed route      +96.6     0          +8.0    0         244    58%     r03_first_route.rst
 R04   0493dbf  whole sign-off      +53.7     0          +7.3    0         0      58.8%   r04_first_signoff.rst
 R05   fb30424  sign-off, --record  +53.7     0          +7.3    0         0      58.8%   r05_signoff_pass.rst
+R06   28c766f  whole sign-off      +29.8     0          +6.5    0         0      60.6%   r06_review_fixes.rst
+R07   d2b929c  sign-off, stopped   n/a       n/a        n/a     0         0      n/a     r07_enable_slew.rst
+R08   58a8e98  whole sign-off      +40.8     0          +6.6    0         0      60.5%   r08_signoff_pass.rst
 ====  =======  ==================  ========  =========  ======  ========  =====  ======  ===================================
 
 R01's slack is the synthesis estimate with ideal clocks and wires by
@@ -24,3 +27,8 @@ placement, before timing repair. R03's slack is that of global route with
 propagated clocks after repair, before the detailed route. R04's is sign-off's
 own, from extracted parasitics, and its DRC count is the deck's markers beyond
 those that stock blocks also have.
+
+R06 to R08 follow the second review's RTL changes inside the frozen outline.
+R06 failed on static drop alone, R07 was stopped after its slew check failed
+on the clock gates' test enables, and R08 passed. R07's router figures were
++81.3 ps and +4.0 ps, and its layout was not carried further.

@@ -10,42 +10,46 @@ and 18 register-file macros.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed layout of run R04 (`make doc-picture`): the PCIe
+The picture is the routed layout of run R08 (`make doc-picture`): the PCIe
 band in the west, the spine of write-buffer (north) and completion-buffer
 (south) macros with the M6 wires that cross it, and the tracker with its two
 payload macros in the east.
 
 ## Targets and results
 
-The results below come from the commit and run named in the last column.
-Run R04 is the first whole sign-off (`make signoff` of commit 0493dbf, record
-in `runs/r04_first_signoff.rst`). It passed 27 checks and failed structure (unused CHI input fields and a zero
-header DW not yet listed) and record (no row in `runs/signoff.csv`). With
-those fields listed and their reasons given (commit fb30424), run R05 signed
-off the same layout with `--record`: **SIGNOFF PASS**, 28 checks passed, the
-rest not applicable (`runs/r05_signoff_pass.rst`). The base revision is signed
-off; the ECO revision is not started. The RTL was frozen after R04 (tag
-`rtl-freeze`).
+The results below come from run R08, the whole sign-off of the layout of
+commit 58a8e98 with `--record` (record in `runs/r08_signoff_pass.rst`):
+**SIGNOFF PASS**, 28 checks passed, the rest not applicable (frozen, antenna,
+rebuilt, levels, faults, record). The project's own checks passed on the same
+layout. The commits after 58a8e98 change only documents and run records. The
+base revision before the second review was signed off in run R05 (commit
+fb30424). A second review then found six cases in the plan, and
+three of them were fixed in the RTL after the freeze (non-posted queue,
+tracker drain at a PCIe reset, four-stage reset synchronizers), with
+completions capped at 1 KB. The outline frozen at RTL freeze was kept. Run
+R06 (commit 28c766f) failed on static drop alone, which a grid fix cured, and
+R07 on the slew of the clock gates' test enables, which a buffer tree cured.
+The ECO revision is not started.
 
 | Target | Specified | Measured | Commit, run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +53.7 ps (func), +301 ps (shift) | 0493dbf, R04 sign-off |
-| Hold, FF, 10 ps | slack >= 0 | +7.3 ps (func and shift) | 0493dbf, R04 sign-off |
-| Clock insertion, skew | | 201 ps, 43 ps | 0493dbf, R04 sign-off |
-| Write lines per 1,000 cycles | >= 950 | 1,000 | 0493dbf, R04 bench |
-| Read lines per 1,000 cycles | >= 950 | 1,000 | 0493dbf, R04 bench |
-| Read header to first REQ flit | <= 11 cycles | 8 | 0493dbf, R04 bench |
-| Static IR drop, 3 mW per macro | <= 2% per rail | 1.99% (13.9 mV) | 0493dbf, R04 sign-off |
-| Power, workload | | 170 mW | 0493dbf, R04 sign-off |
-| DRC, LVS | no class of error beyond a stock block's | 0 new markers, LVS clean | 0493dbf, R04 sign-off |
-| Starting utilization | 48% | 48.01% | 0493dbf, R04 floorplan |
-| Outline ratio | about 1.6:1 | 1.593 (133.6 x 212.8 um die) | 0493dbf, R04 floorplan |
-| SLVT share of cells | <= 25% | 1.9% routed, 1.7% synthesized | 0493dbf, R04 |
-| Cells | about 52,000 | 51,740 synthesized at 35 tracker entries, 70,431 routed | 0493dbf, R04 size |
-| Die area | goal at RTL freeze | 28,424 um2 (133.596 x 212.760 um) | 0493dbf, R04 |
-| Scan chains | 16, one clock each | 10 on clk_pcie, 6 on clk_core, all shifted | 0493dbf, R04 check-scan |
-| Signal layers | M1 to M7 | M2 to M7 | 0493dbf, R04 routing |
-| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.6% and 99.3%; 26 and 19 | 0493dbf, R04 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +40.8 ps (func), +221.8 ps (shift) | 58a8e98, R08 sign-off |
+| Hold, FF, 10 ps | slack >= 0 | +6.6 ps (func and shift) | 58a8e98, R08 sign-off |
+| Clock insertion, skew | | 199 ps, 41 ps | 58a8e98, R08 sign-off |
+| Write lines per 1,000 cycles | >= 950 | 1,000 | 58a8e98, R08 bench |
+| Read lines per 1,000 cycles | >= 950 | 1,000 (also at MPS 1, 2 and 4 KB) | 58a8e98, R08 bench |
+| Read header to first REQ flit | <= 11 cycles | 8 | 58a8e98, R08 bench |
+| Static IR drop, 3 mW per macro | <= 2% per rail | 1.53% (10.7 mV) | 58a8e98, R08 sign-off |
+| Power, workload | | 171 mW | 58a8e98, R08 sign-off |
+| DRC, LVS | no class of error beyond a stock block's | 0 new markers, LVS clean | 58a8e98, R08 sign-off |
+| Starting utilization | 48% | 48.01% at RTL freeze; 49.57% of the frozen core now | 0493dbf R04; 58a8e98 R08 |
+| Outline ratio | about 1.6:1 | 1.593 (133.6 x 212.8 um die) | 58a8e98, R08 floorplan |
+| SLVT share of cells | <= 25% | 2.6% routed (1,976 of 75,092), 2.6% synthesized | 58a8e98, R08 |
+| Cells | about 52,000 | 55,955 synthesized at 35 tracker entries, 75,092 placed and routed | 58a8e98, R08 size |
+| Die area | goal at RTL freeze | 28,424 um2 (133.596 x 212.760 um), kept | 58a8e98, R08 |
+| Scan chains | 16, one clock each | 10 on clk_pcie, 6 on clk_core, all shifted | 58a8e98, R08 check-scan |
+| Signal layers | M1 to M7 | M2 to M7 | 58a8e98, R08 routing |
+| Coverage, mutants | 90% lines and branches; 26 of 30 and 14 of 20 | 99.4% and 99.2%; 27 and 18 | 58a8e98, R08 |
 
 ## Open items
 
@@ -55,21 +59,32 @@ Every miss stands in `signoff/pending` with its figure, and each run in
 - The mixed read and write figure is 921 lines per 1,000 cycles, below the
   review's 950 (`doc/design_review.rst`, DR-09).
 - The locked size limit names 104,000 cells, twice the planned size.
+- The design has 55,955 synthesized cells, 7.6% over the planned 52,000: the
+  non-posted queue adds 619 flip-flops, and synthesis sizes the decoder's
+  window match harder than before. The frozen outline therefore starts at
+  49.57% utilization, which the floorplan check allows up to 50%.
 - The two functional ECOs and their sign-off are not started.
-- Known weaknesses, none of them failing a check: the tracker holds PCrdGrants
-  that arrive before their RetryAck in a table of four node and type rows, and
-  a fifth distinct early grant is dropped and counted as stray, which would
-  leave the entry that later gets its RetryAck waiting; the static drop of
-  1.99% and the fast-corner hold slack of 7.3 ps leave little margin, and both
-  rest on the register files' typical-only views; the clock check reads 99.9 ps
-  of skew on `clk_core` against its own 100 ps limit, because the register
-  files are hung after the tree; in the link controllers' unit run,
-  `traffic_en` could stay high for a few cycles after a core reset began
-  (within the specification's 8 cycles); the mutants that change only the order
-  in which ready writes send data, a write with no byte enabled, an unused
-  read, and bit 15 of the stray counter survive, as the sign-off bars allow.
-- The hand-off views are built by `make handoff` but not yet checked against
-  their layout.
+- Known weaknesses, none of them failing a check:
+  - Reads of one line run at about 16 / (L + 17) lines per cycle, 348 per
+    1,000 cycles at a fabric latency of 31, because 16 completion descriptors
+    are held for a read's whole round trip (DR-22). Reads of 4 lines and more
+    reach one line per cycle.
+  - The tracker holds PCrdGrants that arrive before their RetryAck in a table
+    of four node and type rows, and a fifth distinct early grant is dropped
+    and counted as stray, which would leave the entry that later gets its
+    RetryAck waiting.
+  - Hold at the fast corner has 6.6 ps of slack, and both hold and the static
+    drop rest on the register files' typical-only views.
+  - A reset of `rst_core_n` while home nodes hold the port's transactions
+    needs a mesh reset of those homes and their requesters, or an idle port
+    with its link partner reset; the bridge cannot check this (DR-18, DR-27).
+  - Surviving mutants: the order in which ready writes send data (left free
+    by the specification), a write with no byte enabled (twice), bit 15 of
+    the stray counter, and a read loaded in the one cycle in which a PCIe
+    reset's drain begins, which the pins cannot tell from a read loaded the
+    cycle before. The tracker's own assertion covers that cycle in RTL
+    simulation.
+- Review findings and the runs that cover them are in `doc/design_review.rst`.
 
 ## Building
 
@@ -86,6 +101,11 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make handoff` | LEF, Liberty per corner, netlist, SPEF, SDC and GDS |
 | `make signoff` | Whole sign-off, then the project's own checks |
 | `make ci` | The checks run on every landing (the test command) |
+
+The project's own checks are `check-floorplan`, `check-resets`, `check-link`,
+`check-xprop`, `check-scan`, `check-clocks`, `check-handoff` and the
+equivalence of the final netlist (`equiv-final`); each has a `-bad` target
+that shows it failing on a bad input, except the equivalence check.
 
 The test command is `make ci`.
 
