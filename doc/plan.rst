@@ -124,7 +124,9 @@ change is recorded with its run.
 The first stage of the new synchronizer bit stays a plain flip-flop off the
 scan chains, as the first stage of every data synchronizer does (section 7),
 so the ECO revision has 71 such flip-flops. The other six join existing
-chains of their clock. The crossing from ``u_pcie_side.u_regs.ro_enable``
+chains of their clock. The leaves of the ``scan_en`` tree were built full
+(32 loads), so each new scan flop takes its shift enable from the nearest
+net of the tree that still has room, which was at most 20 um away. The crossing from ``u_pcie_side.u_regs.ro_enable``
 is timed by the clock-to-clock bound of the functional constraints that
 already covers NODE_ID (section 4.2), so the constraints need no change. The
 sign-off configuration of the ECO revision names it as a synchronized

@@ -324,16 +324,67 @@ proc chain_neighbour {template} {
   return [list $shortest $nearest]
 }
 
+# Nets of the scan_en tree that drive fewer loads than the tree's limit,
+# each with its loads' locations
+proc enable_nets {net depth} {
+  set found {}
+  set loads 0
+  set places {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set inst [$iterm getInst]
+    lappend places [$inst getLocation]
+    if {[regexp {^(BUF|INV)} [master_of $inst]] && $depth < 64} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[enable_nets $output [expr {$depth + 1}]]
+      }
+    }
+  }
+  if {$depth > 0 && $loads < 32} {
+    lappend found [list $net $places]
+  }
+  return $found
+}
+
+# The tree was built with full leaves, so a new scan flop takes the nearest
+# net that still has room, never a full one.
+proc enable_net_near {location} {
+  lassign $location x y
+  set port_net [[[ord::get_db_block] findBTerm scan_en] getNet]
+  set nearest ""
+  foreach candidate [enable_nets $port_net 0] {
+    lassign $candidate net places
+    foreach place $places {
+      lassign $place px py
+      set distance [expr {abs($px - $x) + abs($py - $y)}]
+      if {$nearest eq "" || $distance < $best} {
+        set nearest $net
+        set best $distance
+      }
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 110 "ECO: no scan_en net with room"
+  }
+  puts [format "eco: shift enable from %s, %.1f um away" [$nearest getName] \
+    [expr {double($best) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  return $nearest
+}
+
 # new_flop(master, name, template, D net, QN net name): a register on the
 # clock leaf of its template. A scan flop joins a chain ahead of the flop
-# that chain_neighbour picks, and takes that flop's shift enable.
+# that chain_neighbour picks.
 proc new_flop {master name template d_net qn_name} {
   global eco_flops chain_flops
   set clock [pin_net $template CLK]
   if {[string match SDF* $master]} {
     lassign [chain_neighbour $template] chain neighbour
     set flop [new_cell $master $name CLK $clock D $d_net QN $qn_name \
-      SE [pin_net $neighbour SE]]
+      SE [enable_net_near [$template getLocation]]]
     set scan_in [$neighbour findITerm SI]
 
     # The flop before it in the chain sits on another leaf, so the link into

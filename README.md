@@ -27,7 +27,11 @@ Three revisions are signed off, each by a whole sign-off with `--record`
 run R10 and the revision with both ECOs in run R11, both on commit 6925f1c
 and started from R09's routed database. All three gave **SIGNOFF PASS**.
 The project's own checks passed on each layout except two items of the
-floorplan check, listed under open items.
+floorplan check, listed under open items. One of them, the scan-enable
+fanout of the ECO layouts (34 against 32), was fixed after R11: new scan
+flops now take the nearest enable net with room, and the ECO layouts rebuilt
+so read 32, with every chain shifting. These rebuilt ECO layouts are not yet
+signed off.
 
 | Target | Specified | Base (R09, 8e4c7da) | ECO 1 (R10, 6925f1c) | Both ECOs (R11, 6925f1c) |
 |---|---|---|---|---|
@@ -73,9 +77,6 @@ Every miss stands in `signoff/pending` with its figure, and each run in
   Comp of older writes" sets at the bench's write latency of 8 cycles,
   128,000 / (131 + 8) = 921 (specification, section 9.12), so the bench holds
   the figure to that bound, and DR-09's own fault has its own check.
-- The floorplan check also reads a largest scan-enable fanout of 34 on the
-  ECO layouts, against its own limit of 32, because each new scan flop takes
-  the shift enable of the chain flop that it joins ahead of.
 - No clean-checkout run of `make signoff` over all three revisions has
   completed, so release 1.0 is not tagged.
 - Known weaknesses, none of them failing a check:
