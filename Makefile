@@ -55,18 +55,17 @@ ci:
 
 # The whole sign-off of the base, ECO 1 and the revision with both ECOs,
 # then the project's own checks of what it does not measure, on each. The
-# two ECO revisions are signed off side by side, since one run peaks at
-# about 11 GB. Every check runs, and any failure fails the target.
+# revisions are signed off one after another, because two runs side by side
+# ran out of the machine's 47 GB. Every check runs, and any failure fails
+# the target.
 SIGNOFF_ARGS ?=
 REV_CHECKS   := check-floorplan check-resets check-xprop check-scan check-clocks equiv-final
 
 signoff: final gds handoff eco1 eco
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/$(DESIGN)_eco1.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco1.log 2>&1 & eco1=$$!; \
-	signoff run signoff/$(DESIGN)_eco.toml -j $(THREADS) $(SIGNOFF_ARGS) > $(BUILD)/signoff_eco.log 2>&1 & eco=$$!; \
-	wait $$eco1 || status=1; cat $(BUILD)/signoff_eco1.log; \
-	wait $$eco || status=1; cat $(BUILD)/signoff_eco.log; \
+	for config in $(CONFIG) signoff/$(DESIGN)_eco1.toml signoff/$(DESIGN)_eco.toml; do \
+	  signoff run $$config -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	done; \
 	$(MAKE) check-link THREADS=$(THREADS) || status=1; \
 	for revision in base eco1 eco; do \
 	  for check in $(REV_CHECKS); do \
