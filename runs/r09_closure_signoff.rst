@@ -103,18 +103,24 @@ The faults check planted the five review faults of ``signoff/orcasta_iob.toml``
 and the bench caught each. It added 151 s to the run, against 90 s for the
 first three on the layout of R08.
 
-Three mutants survived, all without a difference at the ports. The data
-picker's rotation select changes no grant, because its rotation register
-only ever holds the bits below the last grant, so both rotating pickers
-grant the lowest-numbered request. The write buffer's lane enable forced on
-for a lane with no byte enabled (drawn in both groups) writes the macro with
-an all-clear mask, which leaves its contents unchanged. A mutant run of the same RTL
-before the sign-off drew two more survivors, bit 1 of the free pointer's
-reset history stuck at 0 and an inverted clock on one descriptor row's clock
-gate. The first was proved equal to the design in a module-level comparison
-from a zero start under every reset and free sequence, and the second changes
-no output in functional mode, because the row being written is never read in
-the same cycle. Neither was drawn in this run.
+Four survivors were reported, three of the 30 in the whole draw and one of
+the 20 in control, all without a difference at the ports. The data picker's
+rotation select changes no grant, because its rotation register only ever
+holds the bits below the last grant, so both rotating pickers grant the
+lowest-numbered request. The write buffer's lane enable forced on for a lane
+with no byte enabled (drawn in both groups) writes the macro with an
+all-clear mask, which leaves its contents unchanged. An inverted clock on the
+clock gate of descriptor row 18 writes the row half a cycle early. A row is
+written only while the write pointer holds it, and read into the head only
+while the read pointer holds it and the rows are not empty. Both at once
+would mean a full FIFO, into which nothing is pushed, so the early write is
+never read. That argument is from the
+RTL and was not proved by a tool. A mutant run of the same RTL before the
+sign-off also drew bit 1 of the free pointer's reset history stuck at 0,
+which was proved equal to the design in a module-level comparison from a
+zero start under every reset and free sequence. (This paragraph first said
+that the clock-gate mutant was not drawn in this run. The run's log shows it
+was, as survivor 14.)
 
 The project's own checks passed on this layout, except the floorplan check,
 which fails on utilization alone (51.14% of the frozen core against its 50%)

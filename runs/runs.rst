@@ -22,6 +22,10 @@ R08   58a8e98  whole sign-off      +40.8     0          +6.6    0         0     
 R09   8e4c7da  sign-off, --record  +53.3     0          +6.3    0         0      63.2%   r09_closure_signoff.rst
 R10   6925f1c  ECO 1, --record     +42.0     0          +6.3    0         0      63.3%   r10_r11_eco_signoff.rst
 R11   6925f1c  ECO 1+2, --record   +42.0     0          +6.3    0         0      63.3%   r10_r11_eco_signoff.rst
+R12   4dfcf01  release, stopped    +53.3     0          +6.3    0         0      63.2%   r12_r15_release.rst
+R13   3990ab9  release, base       +53.3     0          +6.3    0         0      63.2%   r12_r15_release.rst
+R14   3990ab9  release, ECO 1      +41.8     0          +6.3    0         0      63.3%   r12_r15_release.rst
+R15   3990ab9  release, ECO 1+2    +41.8     0          +6.3    0         0      63.3%   r12_r15_release.rst
 ====  =======  ==================  ========  =========  ======  ========  =====  ======  ===================================
 
 R01's slack is the synthesis estimate with ideal clocks and wires by
@@ -50,3 +54,9 @@ structure, and three layouts failed the sign-off (the held copy's next state
 after a net was tied to a constant, the RO_ENABLE register's next state
 twice, and the parasitics of 23 and 38 nets whose new registers had bare
 brackets in their names). Their causes are in the R10 and R11 record.
+
+R12   to       release, stopped    +53.3     0          +6.3    0         0      63.2%   r12_r15_release.rst
+the revision with both ECOs passed, and the ECO 1 sign-off was killed when
+two sign-offs side by side ran out of memory. The target then signed off
+the revisions one after another, and R13 to R15 form the release run. R12's
+slack and area are those of its base.

@@ -46,14 +46,14 @@ orcasta_iob_eco,die_area_um2,28423.9
 orcasta_iob_eco,eco_cells,220
 orcasta_iob_eco,excepted_endpoints,7504
 orcasta_iob_eco,exceptions,16
-orcasta_iob_eco,hold_slack_ns,0.006318
+orcasta_iob_eco,hold_slack_ns,0.006317
 orcasta_iob_eco,max_delays_ns,1
 orcasta_iob_eco,period_ns,1
 orcasta_iob_eco,power_mw,172.376
-orcasta_iob_eco,setup_slack_ns,0.04195
+orcasta_iob_eco,setup_slack_ns,0.041809
 orcasta_iob_eco,synth_cells,58480
 orcasta_iob_eco,timed_endpoints,85126
-orcasta_iob_eco,wire_length_um,572642
+orcasta_iob_eco,wire_length_um,572528
 orcasta_iob_eco1,bench_mixed_lines_per_kcycle,921
 orcasta_iob_eco1,bench_phase_min_rd_lines_per_kcycle,1000
 orcasta_iob_eco1,bench_phase_min_wr_lines_per_kcycle,1000
@@ -75,11 +75,11 @@ orcasta_iob_eco1,die_area_um2,28423.9
 orcasta_iob_eco1,eco_cells,171
 orcasta_iob_eco1,excepted_endpoints,7504
 orcasta_iob_eco1,exceptions,16
-orcasta_iob_eco1,hold_slack_ns,0.006318
+orcasta_iob_eco1,hold_slack_ns,0.006317
 orcasta_iob_eco1,max_delays_ns,1
 orcasta_iob_eco1,period_ns,1
 orcasta_iob_eco1,power_mw,172.373
-orcasta_iob_eco1,setup_slack_ns,0.04195
+orcasta_iob_eco1,setup_slack_ns,0.041809
 orcasta_iob_eco1,synth_cells,58320
 orcasta_iob_eco1,timed_endpoints,85114
-orcasta_iob_eco1,wire_length_um,571866
+orcasta_iob_eco1,wire_length_um,571745

@@ -12,7 +12,7 @@ allocation of snoopable lines only with a TPH hint (ECO 2).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed base layout of run R09 (`make doc-picture`), with
+The picture is the routed base layout of runs R09 and R13 (`make doc-picture`), with
 the routing dimmed and the PCIe and CHI ports marked on the west and east
 edges. The spine holds the write-buffer macros W0 to W7 (fakeregfile_64x64)
 in the north and the completion-buffer macros C0 to C7 (fakeregfile_128x64)
@@ -22,22 +22,23 @@ stand in the east. The ECO revisions keep this placement, add 220 cells
 
 ## Targets and results
 
-Three revisions are signed off, each by a whole sign-off with `--record`
-(records in `runs/`): the base in run R09 on commit 8e4c7da, ECO 1 alone in
-run R10 and the revision with both ECOs in run R11, both on commit 6925f1c
-and started from R09's routed database. All three gave **SIGNOFF PASS**.
-The project's own checks passed on each layout except two items of the
-floorplan check, listed under open items. One of them, the scan-enable
-fanout of the ECO layouts (34 against 32), was fixed after R11: new scan
-flops now take the nearest enable net with room, and the ECO layouts rebuilt
-so read 32, with every chain shifting. These rebuilt ECO layouts are not yet
-signed off.
+Release 1.0 is tagged `v1.0`. Its release run, runs R13 to R15 on commit
+3990ab9, rebuilt every revision with `make signoff` in a fresh clone with an
+empty `build/`, and the whole sign-off with `--record` gave **SIGNOFF PASS**
+for the base (R13), ECO 1 alone (R14) and the revision with both ECOs (R15).
+Both ECO layouts are made on the base's routed database. The project's own
+checks passed on all three layouts except the floorplan check's
+utilization, which stays open (below). The statement of work counts the
+design as signed off when every sign-off passes and the project's own checks
+pass, so the design is not signed off in full, and the release is tagged
+with that item open. The tagged commit differs from 3990ab9 only in
+documents and run records.
 
-| Target | Specified | Base (R09, 8e4c7da) | ECO 1 (R10, 6925f1c) | Both ECOs (R11, 6925f1c) |
+| Target | Specified | Base (R13) | ECO 1 (R14) | Both ECOs (R15) |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +53.3 ps func, +114.3 ps shift | +42.0 ps func, +109.6 ps shift | +42.0 ps func, +107.2 ps shift |
+| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +53.3 ps func, +114.3 ps shift | +41.8 ps func, +108.9 ps shift | +41.8 ps func, +106.4 ps shift |
 | Hold, FF, 10 ps | slack >= 0 | +6.3 ps | +6.3 ps | +6.3 ps |
-| Clock insertion, skew |  | 201 ps, 36 ps | 201 ps, 36 ps | 201 ps, 35 ps |
+| Clock insertion, skew |  | 201 ps, 36 ps | 201 ps, 36 ps | 201 ps, 36 ps |
 | Write lines per 1,000 cycles | >= 950 | 1,000 | 1,000 | 1,000 |
 | Read lines per 1,000 cycles (4 KB reads) | >= 950 | 1,000 | 1,000 | 1,000 |
 | Back-to-back 64-byte reads at L = 31 | >= 950 | 1,000 | 1,000 | 1,000 |
@@ -55,9 +56,10 @@ signed off.
 | RO writes behind a slow Comp, per 1,000 cycles | ECO 1: >= 900 with RO_ENABLE set | n/a | 955 set, 293 clear | 955 set, 293 clear |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5% and 99.2%; 27 and 19 | 99.5% and 99.2%; 27 and 19 | 99.5% and 99.2%; 27 and 19 |
 
-The clean-checkout run of `make signoff` that a release needs (every
-revision rebuilt from an empty `build/`, then all three sign-offs and the own
-checks) has not completed: it was started twice and stopped both times when a fault of the ECO generator that it carried was found. The release is therefore not tagged.
+The base layout of R13 is byte for byte that of run R09 (commit 8e4c7da),
+which first signed it off. Runs R10 and R11 signed off earlier ECO layouts
+whose new scan flops overloaded one scan-enable leaf each. The records of
+every run are in `runs/`.
 
 ## Open items
 
@@ -71,14 +73,18 @@ Every miss stands in `signoff/pending` with its figure, and each run in
   that let one-line reads run at one line per cycle (DR-22) and the early
   grant store in every tracker entry (DR-30). The netlist has 58,769
   synthesized cells, 13% over the planned 52,000, and the specification's
-  planned size is now about 59,000.
+  planned size is now about 59,000. Three synthesis attempts on the same RTL
+  did not bring it under 50%. Effort high and goal area each kept the same
+  netlist, and a free register policy saved 0.6% of the area and missed the
+  clock by 22 ps at the estimate. Allowing the sub-unit drives would save
+  5.5% but missed the clock by 130 ps at the estimate, and they stay barred
+  for M1 access. The die area is held at its limit of 28,424 um2, so the item
+  stays open.
 - The mixed read and write figure is 921 lines per 1,000 cycles. The review's
   950 (DR-09) is above the bound that the ordering rule "a read waits for the
   Comp of older writes" sets at the bench's write latency of 8 cycles,
   128,000 / (131 + 8) = 921 (specification, section 9.12), so the bench holds
   the figure to that bound, and DR-09's own fault has its own check.
-- No clean-checkout run of `make signoff` over all three revisions has
-  completed, so release 1.0 is not tagged.
 - Known weaknesses, none of them failing a check:
   - Hold at the fast corner has 6.3 ps of slack, and both hold and the static
     drop rest on the register files' typical-only views.
@@ -93,9 +99,12 @@ Every miss stands in `signoff/pending` with its figure, and each run in
     grant. The mutant of its select therefore survives, and service among
     ready entries follows their index, not their age.
   - Surviving mutants without a difference at the ports: that rotation
-    select, and the write buffer's lane enable forced on for a lane with no
-    byte enabled (in both groups), which writes the macro with an all-clear
-    mask.
+    select, the write buffer's lane enable forced on for a lane with no byte
+    enabled (in both groups), which writes the macro with an all-clear mask,
+    and an inverted clock on one completion descriptor row's clock gate,
+    which writes the row half a cycle early. No row is read into the head in
+    the cycle it is written, so that mutant is equivalent by an argument from
+    the RTL (run R09's record), not by a proof.
 - Review findings and the runs that cover them are in `doc/design_review.rst`.
 
 ## Building
