@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # floorplan.tcl
-# Outline, rows and tracks of the frozen die
+# Outline, rows and tracks of the die
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -45,10 +45,26 @@ set row_height [expr {double([$row_site getHeight]) / $dbu}]
 # Core and die
 # -----------------------------------------------------------------------------
 
-# The outline was derived at RTL freeze from the frozen netlist's areas at the
-# target utilization and aspect, height first so that the width absorbed the
-# rounding to whole rows. It stays fixed for every later netlist, so that the
-# die area is the one the chip was planned with.
+# The outline is derived from the netlist's areas at the target utilization
+# and aspect: the height first, to the nearest whole row, then the width, to
+# the whole sites that keep the core within the target area, so that the
+# starting utilization is not below the target. The outline derived for the
+# released netlist is kept as the frozen rows and sites, and every later
+# netlist (the ECO revisions) is placed in that outline. A netlist whose own
+# derivation differs from the frozen outline is reported, not followed.
+set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
+set exact_rows [expr {sqrt($core_target * $target_aspect) / $row_height}]
+set derived_rows [expr {int(round($exact_rows))}]
+set exact_sites [expr {$core_target / ($derived_rows * $row_height) / $site_width}]
+set derived_sites [expr {int(floor($exact_sites + 1e-9))}]
+puts [format "floorplan: core target %10.1f um2 at %.0f %%" $core_target \
+  [expr {100.0 * $target_utilization}]]
+puts [format "floorplan: derived     %d rows (%.3f exact), %d sites (%.3f exact)" \
+  $derived_rows $exact_rows $derived_sites $exact_sites]
+if {$derived_rows != $frozen_core_rows || $derived_sites != $frozen_core_sites} {
+  puts [format "floorplan: derived outline differs from the frozen %d rows and %d sites" \
+    $frozen_core_rows $frozen_core_sites]
+}
 set rows $frozen_core_rows
 set core_height [expr {$rows * $row_height}]
 set sites $frozen_core_sites

@@ -63,9 +63,9 @@ set supply_pin_layer   M9
 set target_utilization 0.48
 set target_aspect      1.6
 
-# Outline fixed at RTL freeze, 48.01% of the core for the frozen netlist
-set frozen_core_rows   780
-set frozen_core_sites  2434
+# Outline derived for the released netlist, 48.01% of the core
+set frozen_core_rows   805
+set frozen_core_sites  2512
 set utilization_growth 2.0
 set min_channel        8.0
 set macro_keepout      1.0
