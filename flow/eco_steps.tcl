@@ -375,11 +375,85 @@ proc enable_net_near {location} {
   return $nearest
 }
 
+# The clock gates and inverters between a clock pin's net and its port, in
+# order: two registers with the same path get the same clock and enable
+proc clock_path {net} {
+  global clock_paths
+  if {[info exists clock_paths] && [dict exists $clock_paths $net]} {
+    return [dict get $clock_paths $net]
+  }
+  set path {}
+  set driver [driver_inst $net]
+  if {$driver ne "NULL"} {
+    set master [master_of $driver]
+    if {[string match ICG* $master]} {
+      set path [concat [list [$driver getName]] [clock_path [pin_net $driver CLK]]]
+    } else {
+      if {[string match INV* $master]} {
+        set path [list inverter]
+      }
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set path [concat $path [clock_path [$iterm getNet]]]
+          break
+        }
+      }
+    }
+  }
+  dict set clock_paths $net $path
+  return $path
+}
+
+# template_near: a register named here takes as template, in place of the
+# one its patch names, the register nearest to the middle of the listed
+# cells whose clock path (port, clock gates and inverters) is the same, so
+# that a register read far from its namesakes sits among its readers.
+set template_near [dict create]
+
+proc near_template {template cells} {
+  set xs {}
+  set ys {}
+  foreach cell $cells {
+    lassign [$cell getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+  set clock [clock_root [pin_net $template CLK]]
+  set path [clock_path [pin_net $template CLK]]
+  set nearest $template
+  lassign [$template getLocation] tx ty
+  set best [expr {abs($tx - $x) + abs($ty - $y)}]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![is_register $inst] || ![string match SDF* [master_of $inst]] || ![$inst isPlaced]} {
+      continue
+    }
+    set clock_net [pin_net $inst CLK]
+    if {$clock_net eq "NULL" || [clock_path $clock_net] ne $path
+        || [clock_root $clock_net] ne $clock} {
+      continue
+    }
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$distance < $best} {
+      set nearest $inst
+      set best $distance
+    }
+  }
+  return $nearest
+}
+
 # new_flop(master, name, template, D net, QN net name): a register on the
 # clock leaf of its template. A scan flop joins a chain ahead of the flop
 # that chain_neighbour picks.
 proc new_flop {master name template d_net qn_name} {
-  global eco_flops chain_flops
+  global eco_flops chain_flops template_near
+  if {[dict exists $template_near $name]} {
+    set named $template
+    set template [near_template $template [dict get $template_near $name]]
+    puts "eco: $name takes the clock leaf of [$template getName] in place of [$named getName]"
+  }
   set clock [pin_net $template CLK]
   if {[string match SDF* $master]} {
     lassign [chain_neighbour $template] chain neighbour
@@ -566,13 +640,103 @@ proc route_changes {} {
   check_antennas -report_file $layout_dir/routed_antennas.rpt
 }
 
+# -----------------------------------------------------------------------------
+# Setup on the changed paths
+# -----------------------------------------------------------------------------
+
+# speed_up_paths(margin, limit): on the setup paths of the slow corner that
+# end below the margin (ps) at the placement estimate, each logic cell of the
+# data path takes the fastest Vt of its own footprint, up to limit cells of
+# the start layout. The flavours share their layout, so the routed wires
+# stand. Registers and the clock tree keep their cells.
+set eco_resized {}
+
+proc fast_twin {inst} {
+  global dont_use_cells
+  set name [master_of $inst]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base vt]} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_SL
+  foreach pattern $dont_use_cells {
+    if {[string match $pattern $twin]} {
+      return ""
+    }
+  }
+  if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+proc worst_setup {} {
+  set worst ""
+  foreach end [find_timing_paths -path_delay max -group_path_count 1 -corner slow] {
+    set slack [expr {[$end slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc speed_up_paths {margin limit} {
+  global eco_cells eco_resized
+  estimate_parasitics -placement
+  puts [format "eco: setup at the placement estimate %.1f ps" [worst_setup]]
+  for {set round 0} {$round < 4} {incr round} {
+    set ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
+      -slack_max [expr {$margin * 1e-12}] -corner slow]
+    set swapped 0
+    foreach end $ends {
+      set seen_logic 0
+      foreach pin [[$end path] pins] {
+        set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isBlock]} {
+          break
+        }
+        if {[is_register $inst]} {
+          if {$seen_logic} {
+            break
+          }
+          continue
+        }
+        set seen_logic 1
+        set twin [fast_twin $inst]
+        if {$twin eq ""} {
+          continue
+        }
+        set added [expr {[lsearch -exact $eco_cells $inst] >= 0}]
+        if {!$added && [llength $eco_resized] >= $limit} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $twin]
+        if {!$added} {
+          lappend eco_resized $inst
+        }
+        incr swapped
+      }
+    }
+    puts [format "eco: round %d, %d paths under %.0f ps, %d cells to the fastest Vt, setup %.1f ps" \
+      $round [llength $ends] $margin $swapped [worst_setup]]
+    if {$swapped == 0} {
+      break
+    }
+  }
+  return [llength $eco_resized]
+}
+
 proc report_cells {name cells moved} {
+  global eco_resized
   set counts [dict create]
   foreach inst $cells {
     dict incr counts [master_of $inst]
   }
-  puts "eco: $name adds [llength $cells] cells, resizes 0, moves $moved"
+  puts "eco: $name adds [llength $cells] cells, resizes [llength $eco_resized], moves $moved"
   dict for {master count} $counts {
     puts [format "eco:   %-26s %4d" $master $count]
+  }
+  foreach inst $eco_resized {
+    puts "eco:   resized [$inst getName] to [master_of $inst]"
   }
 }
