@@ -40,6 +40,11 @@ source $rc_file
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The scan_en tree was built at placement with leaves of at most 32 loads.
+# Setup repair may remove one of its buffers and hand the leaf's loads to
+# its parent, so the repairs leave the tree's nets alone.
+set_dont_touch [get_nets {scan_en scan_en_*}]
+
 # Clock wires are estimated as M5, where the trunks run, and not at the
 # platform's mean of all layers, which is nearly three times as resistive.
 set_wire_rc -clock -layer M5

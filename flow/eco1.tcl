@@ -81,6 +81,7 @@ foreach entry $entries {
   foreach iterm $readers {
     reconnect $iterm [pin_net $wait_gate Y]
   }
+  keep_scan_links $readers $waits eco1_older_wait_$entry
   lappend wait_gates $wait_gate
 
   set retries [pin_net $retry QN]
@@ -90,6 +91,7 @@ foreach entry $entries {
   foreach iterm $retry_readers {
     reconnect $iterm [pin_net $held_gate Y]
   }
+  keep_scan_links $retry_readers $retries eco1_older_held_$entry
   lappend wait_gates $held_gate
   lappend relaxed_drives [list $relaxed_drive $relaxed $relaxed_write $write]
 }

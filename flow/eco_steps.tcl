@@ -46,6 +46,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The layout stages keep the repairs off the scan_en tree; new scan flops
+# join its nets here
+unset_dont_touch [get_nets {scan_en scan_en_*}]
+
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -225,6 +229,45 @@ proc functional_loads {net} {
 # -----------------------------------------------------------------------------
 # Scan chains
 # -----------------------------------------------------------------------------
+
+# keep_scan_links(readers, source, prefix): the base's repair may give a
+# flop's output one repeater for its functional loads and the next flop's
+# scan input together. Once such a repeater reads a new gate, the chain
+# would pass through the gate, so each scan input on the repeater's output
+# is fed from the source net again by a cell of its own, of the repeater's
+# polarity. A scan input further behind is not handled, and stops the stage.
+proc keep_scan_links {readers source prefix} {
+  set cells {}
+  foreach iterm $readers {
+    set inst [$iterm getInst]
+    if {![regexp {^(BUF|INV|HB)} [master_of $inst]]} {
+      continue
+    }
+    set output [pin_net $inst Y]
+    set links {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal] && [[$load getMTerm] getName] eq "SI"} {
+        lappend links $load
+      }
+    }
+    if {[llength [chain_loads $output]] != [llength $links]} {
+      utl::error FLW 121 "ECO: a scan link runs behind [$inst getName] through another repeater"
+    }
+    if {[llength $links] == 0} {
+      continue
+    }
+    set master [expr {[string match INV* [master_of $inst]] ? "INVx1_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+    set name ${prefix}_scan_link_[llength $cells]
+    set cell [new_cell $master $name A $source Y ${name}_y]
+    foreach link $links {
+      reconnect $link [pin_net $cell Y]
+    }
+    puts "eco: [llength $links] scan links behind [$inst getName] fed from [$source getName] by $name"
+    lappend cells $cell
+  }
+  return $cells
+}
+
 
 # The scan input pins that a net reaches, directly or through repeaters
 proc chain_loads {net} {

@@ -45,6 +45,11 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# The scan_en tree was built at placement with leaves of at most 32 loads.
+# Setup repair may remove one of its buffers and hand the leaf's loads to
+# its parent, so the repairs leave the tree's nets alone.
+set_dont_touch [get_nets {scan_en scan_en_*}]
+
 # Port budgets refer to the built tree, measured on the placement estimate
 estimate_parasitics -placement
 set ::clock_tree_built 1
