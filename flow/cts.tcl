@@ -42,8 +42,9 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # The scan_en tree was built at placement with leaves of at most 32 loads.
 # Setup repair may remove one of its buffers and hand the leaf's loads to
-# its parent, so the repairs leave the tree's nets alone.
-set_dont_touch [get_nets {scan_en scan_en_*}]
+# its parent, so the repairs keep the tree's buffers; they may still buffer
+# its nets for slew.
+set_dont_touch [get_cells scan_en_buffer_*]
 
 # Clock wires are estimated as M5, where the trunks run, and not at the
 # platform's mean of all layers, which is nearly three times as resistive.

@@ -46,10 +46,6 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
-# The layout stages keep the repairs off the scan_en tree; new scan flops
-# join its nets here
-unset_dont_touch [get_nets {scan_en scan_en_*}]
-
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
@@ -367,9 +363,11 @@ proc chain_neighbour {template} {
   return [list $shortest $nearest]
 }
 
-# Nets of the scan_en tree that drive fewer loads than the tree's limit,
-# each with its loads' locations
-proc enable_nets {net depth} {
+# Nets of the scan_en tree that drive fewer loads than the tree's limit and
+# carry scan_en itself, not its inverse, each with its loads' locations.
+# Repair may put an inverter pair into the tree, and the net between the two
+# carries the inverse.
+proc enable_nets {net depth {inverted 0}} {
   set found {}
   set loads 0
   set places {}
@@ -380,14 +378,15 @@ proc enable_nets {net depth} {
     incr loads
     set inst [$iterm getInst]
     lappend places [$inst getLocation]
-    if {[regexp {^(BUF|INV)} [master_of $inst]] && $depth < 64} {
+    if {[regexp {^(BUF|INV)} [master_of $inst] -> kind] && $depth < 64} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
-        lappend found {*}[enable_nets $output [expr {$depth + 1}]]
+        lappend found {*}[enable_nets $output [expr {$depth + 1}] \
+          [expr {$kind eq "INV" ? !$inverted : $inverted}]]
       }
     }
   }
-  if {$depth > 0 && $loads < 32} {
+  if {$depth > 0 && $loads < 32 && !$inverted} {
     lappend found [list $net $places]
   }
   return $found
