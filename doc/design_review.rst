@@ -413,8 +413,10 @@ started, and a read in the queue counts as outstanding for the MPS rule.
        least 950 at L = 31 and the tracker's rate within 5% above it.
      - Fail before, 350 lines per 1,000 cycles at L = 31 (293 at 40, 215 at
        60). Pass after, 1,000 at L = 31, 793 at 40 and 543 at 60. With the
-       early grant store of DR-30 the floorplan starts at 51.14%, above the
-       floorplan check's 50%, which stays open.
+       early grant store of DR-30 the floorplan started at 51.14% of the
+       outline of RTL freeze, above the floorplan check's 50%. Release 1.1
+       derives the outline again for the released netlist, which starts at
+       48.01% (specification, section 10.1).
    * - DR-23
      - Major
      - A registered ``pcie_rx_np_ready`` that only looks at the queue's free

@@ -184,38 +184,44 @@ snoopable request.
 5.1 Outline
 -----------
 
-The block is a rectangle of 133.596 um by 212.760 um (28,424 um2), with its
+The block is a rectangle of 137.808 um by 219.510 um (30,250.2 um2), with its
 long edges west and east. The core lies 1.08 um inside the die on every side
-and measures 131.436 um by 210.600 um. The outline was derived at RTL freeze
-from the synthesized netlist at 48% starting utilization and is kept for
-later netlists (Orcasta-IOB Specification, section 10).
+and measures 135.648 um by 217.350 um (805 rows of 2,512 sites). The outline
+is derived from the released netlist at 48% starting utilization and a
+height of about 1.6 times the width, and is kept for the ECO revisions
+(Orcasta-IOB Specification, section 10.1). Release 1.0 had a smaller
+outline, 133.596 um by 212.760 um (28,424 um2).
 
 5.2 Pins
 --------
 
 The pins are placed by interface as listed below. Positions on the west and
-east edges are measured from the south edge of the die.
+east edges are measured from the south edge of the die, and those on the
+north and south edges from its west edge. The figures are read from the
+final layout of release 1.1; the ECO revisions keep every pin in place.
 
-================================================== ========== =============================
+================================================== ========== ====================================
 Ports                                              Edge       Position
-================================================== ========== =============================
-``pcie_rx_*``                                      West       y = 108 to 210 um
-``pcie_cpl_*``                                     West       y = 2 to 104 um
-``clk_pcie``, ``rst_pcie_n``                       West       Middle
-``chi_txdat_*``                                    East       y = 122 to 210 um
-``chi_req_*``, ``chi_rxrsp_*``, ``chi_link_*``     East       y = 91 to 122 um
-``clk_core``, ``rst_core_n``                       East       Middle
-``chi_rxdat_*``                                    East       y = 2 to 91 um
-``scan_in[i]``, ``scan_en``                        North      ``scan_en`` in the middle
-``scan_out[i]``, ``test_mode``                     South      ``test_mode`` in the middle
-================================================== ========== =============================
+================================================== ========== ====================================
+``pcie_rx_*``                                      West       y = 111.8 to 216.8 um
+``pcie_cpl_*``                                     West       y = 2.2 to 103.3 um
+``clk_pcie``, ``rst_pcie_n``                       West       y = 109.740 and 108.732 um
+``chi_txdat_*``                                    East       y = 125.6 to 199.0 um
+``chi_req_*``, ``chi_rxrsp_*``, ``chi_link_*``     East       y = 94.0 to 125.5 um
+``clk_core``, ``rst_core_n``                       East       y = 109.740 and 108.732 um
+``chi_rxdat_*``                                    East       y = 2.0 to 93.9 um
+``scan_in[i]``, ``scan_en``                        North      x = 5.34 to 132.49 um; ``scan_en`` at 68.892 um
+``scan_out[i]``, ``test_mode``                     South      x = 5.34 to 132.49 um; ``test_mode`` at 68.892 um
+================================================== ========== ====================================
 
 The bus pins are on M4 and M6 on the west and east edges. The clock and reset
 pins are on M4, and the scan and test pins on M5. ``scan_in[i]`` and
 ``scan_out[i]`` are spaced evenly from west to east, with ``scan_out[i]``
-directly below ``scan_in[i]``. The supply pins are the 24 M9 straps of the
-block's power mesh, 12 for each net. Signals use M2 to M7 inside the block, and M8 and M9 carry
-power.
+directly below ``scan_in[i]``. The supply pins are the 25 M9 straps of the
+block's power mesh, each 1.6 um wide and running from y = 1.071 to 218.439
+um: 12 for VDD, at x = 8.48 to 127.28 um (left edges) on a 10.8 um pitch,
+and 13 for VSS, at x = 5.68 to 135.28 um on the same pitch. Signals use M2
+to M7 inside the block, and M8 and M9 carry power.
 
 
 6. Timing budgets

@@ -12,19 +12,19 @@ orcasta_iob,bench_same_line_write_cycles,72
 orcasta_iob,bench_tracker_entries,35
 orcasta_iob,bench_wr_lines_per_kcycle,1000
 orcasta_iob,bench_wr_separate_comp_lines_per_kcycle,501
-orcasta_iob,cell_area_um2,12745
-orcasta_iob,core_area_um2,27680.4
-orcasta_iob,die_area_um2,28423.9
+orcasta_iob,cell_area_um2,12706.7
+orcasta_iob,core_area_um2,29483.1
+orcasta_iob,die_area_um2,30250.2
 orcasta_iob,excepted_endpoints,7496
 orcasta_iob,exceptions,16
-orcasta_iob,hold_slack_ns,0.006318
+orcasta_iob,hold_slack_ns,0.006115
 orcasta_iob,max_delays_ns,1
 orcasta_iob,period_ns,1
-orcasta_iob,power_mw,172.358
-orcasta_iob,setup_slack_ns,0.0533
+orcasta_iob,power_mw,172.673
+orcasta_iob,setup_slack_ns,0.104858
 orcasta_iob,synth_cells,58769
 orcasta_iob,timed_endpoints,85088
-orcasta_iob,wire_length_um,567210
+orcasta_iob,wire_length_um,566606
 orcasta_iob_eco,bench_mixed_lines_per_kcycle,921
 orcasta_iob_eco,bench_phase_min_rd_lines_per_kcycle,1000
 orcasta_iob_eco,bench_phase_min_wr_lines_per_kcycle,1000
@@ -40,20 +40,20 @@ orcasta_iob_eco,bench_same_line_write_cycles,72
 orcasta_iob_eco,bench_tracker_entries,35
 orcasta_iob_eco,bench_wr_lines_per_kcycle,1000
 orcasta_iob_eco,bench_wr_separate_comp_lines_per_kcycle,501
-orcasta_iob_eco,cell_area_um2,12768
-orcasta_iob_eco,core_area_um2,27680.4
-orcasta_iob_eco,die_area_um2,28423.9
-orcasta_iob_eco,eco_cells,220
+orcasta_iob_eco,cell_area_um2,12736.5
+orcasta_iob_eco,core_area_um2,29483.1
+orcasta_iob_eco,die_area_um2,30250.2
+orcasta_iob_eco,eco_cells,260
 orcasta_iob_eco,excepted_endpoints,7504
 orcasta_iob_eco,exceptions,16
-orcasta_iob_eco,hold_slack_ns,0.006317
+orcasta_iob_eco,hold_slack_ns,0.00571
 orcasta_iob_eco,max_delays_ns,1
 orcasta_iob_eco,period_ns,1
-orcasta_iob_eco,power_mw,172.376
-orcasta_iob_eco,setup_slack_ns,0.041809
+orcasta_iob_eco,power_mw,172.691
+orcasta_iob_eco,setup_slack_ns,0.05488
 orcasta_iob_eco,synth_cells,58480
 orcasta_iob_eco,timed_endpoints,85126
-orcasta_iob_eco,wire_length_um,572528
+orcasta_iob_eco,wire_length_um,572347
 orcasta_iob_eco1,bench_mixed_lines_per_kcycle,921
 orcasta_iob_eco1,bench_phase_min_rd_lines_per_kcycle,1000
 orcasta_iob_eco1,bench_phase_min_wr_lines_per_kcycle,1000
@@ -69,17 +69,17 @@ orcasta_iob_eco1,bench_same_line_write_cycles,72
 orcasta_iob_eco1,bench_tracker_entries,35
 orcasta_iob_eco1,bench_wr_lines_per_kcycle,1000
 orcasta_iob_eco1,bench_wr_separate_comp_lines_per_kcycle,501
-orcasta_iob_eco1,cell_area_um2,12762.6
-orcasta_iob_eco1,core_area_um2,27680.4
-orcasta_iob_eco1,die_area_um2,28423.9
-orcasta_iob_eco1,eco_cells,171
+orcasta_iob_eco1,cell_area_um2,12731.2
+orcasta_iob_eco1,core_area_um2,29483.1
+orcasta_iob_eco1,die_area_um2,30250.2
+orcasta_iob_eco1,eco_cells,211
 orcasta_iob_eco1,excepted_endpoints,7504
 orcasta_iob_eco1,exceptions,16
-orcasta_iob_eco1,hold_slack_ns,0.006317
+orcasta_iob_eco1,hold_slack_ns,0.00571
 orcasta_iob_eco1,max_delays_ns,1
 orcasta_iob_eco1,period_ns,1
-orcasta_iob_eco1,power_mw,172.373
-orcasta_iob_eco1,setup_slack_ns,0.041809
+orcasta_iob_eco1,power_mw,172.689
+orcasta_iob_eco1,setup_slack_ns,0.05488
 orcasta_iob_eco1,synth_cells,58320
 orcasta_iob_eco1,timed_endpoints,85114
-orcasta_iob_eco1,wire_length_um,571745
+orcasta_iob_eco1,wire_length_um,571493
