@@ -314,5 +314,9 @@ SPEF            Extracted parasitics of the routed block
 SDC             Constraints of the ``func`` and ``shift`` modes
 =============== ==============================================================
 
+The views of release 1.1 are those that its release run (runs R19 to R21)
+built from a fresh clone and checked; the LEF abstract is 137.808 um by
+219.510 um.
+
 The macro timing inside the Liberty views rests on typical-only macro models
 derated by 10%, so those figures are estimates.

@@ -26,6 +26,12 @@ R12   4dfcf01  release, stopped    +53.3     0          +6.3    0         0     
 R13   3990ab9  release, base       +53.3     0          +6.3    0         0      63.2%   r12_r15_release.rst
 R14   3990ab9  release, ECO 1      +41.8     0          +6.3    0         0      63.3%   r12_r15_release.rst
 R15   3990ab9  release, ECO 1+2    +41.8     0          +6.3    0         0      63.3%   r12_r15_release.rst
+R16   3b70411  record, base        +104.9    0          +6.1    0         0      59.2%   r16_r21_release11.rst
+R17   3b70411  record, ECO 1       +54.9     0          +5.7    0         0      59.3%   r16_r21_release11.rst
+R18   3b70411  record, ECO 1+2     +54.9     0          +5.7    0         0      59.3%   r16_r21_release11.rst
+R19   1dff63f  release, base       +104.9    0          +6.1    0         0      59.2%   r16_r21_release11.rst
+R20   1dff63f  release, ECO 1      +54.9     0          +5.7    0         0      59.3%   r16_r21_release11.rst
+R21   1dff63f  release, ECO 1+2    +54.9     0          +5.7    0         0      59.3%   r16_r21_release11.rst
 ====  =======  ==================  ========  =========  ======  ========  =====  ======  ===================================
 
 R01's slack is the synthesis estimate with ideal clocks and wires by
@@ -60,3 +66,9 @@ the revision with both ECOs passed, and the ECO 1 sign-off was killed when
 two sign-offs side by side ran out of memory. The target then signed off
 the revisions one after another, and R13 to R15 form the release run. R12's
 slack and area are those of its base.
+
+R16 to R21 follow the outline derived again for the released netlist
+(specification, section 10.1). R16 to R18 are runs of the checks that give
+the recorded figures, with ``--record``, on the layouts of commit 3b70411;
+R19 to R21 are the release run, ``make signoff`` with ``--release`` in a
+fresh clone of commit 1dff63f, which rebuilt the same layouts.

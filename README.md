@@ -12,82 +12,86 @@ allocation of snoopable lines only with a TPH hint (ECO 2).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed base layout of runs R09 and R13 (`make doc-picture`), with
-the routing dimmed and the PCIe and CHI ports marked on the west and east
-edges. The spine holds the write-buffer macros W0 to W7 (fakeregfile_64x64)
-in the north and the completion-buffer macros C0 to C7 (fakeregfile_128x64)
-in the south, and the tracker payload macros REQ and DAT (fakeregfile_64x64)
-stand in the east. The ECO revisions keep this placement, add 220 cells
-(171 for ECO 1, 49 for ECO 2) and move or resize none.
+The picture is the routed base layout of release 1.1 (runs R16 and R19,
+`make doc-picture`), with the routing dimmed and the PCIe and CHI ports
+marked on the west and east edges. The spine holds the write-buffer macros
+W0 to W7 (fakeregfile_64x64) in the north and the completion-buffer macros
+C0 to C7 (fakeregfile_128x64) in the south, and the tracker payload macros
+REQ and DAT (fakeregfile_64x64) stand in the east. The ECO revisions keep
+this placement, add 260 cells (211 for ECO 1, 49 for ECO 2) and move or
+resize none.
+
+## Releases
+
+| Release | Commit | Runs | Left open |
+|---|---|---|---|
+| 1.0 (`v1.0`) | d7d9cb4 | R13 to R15 (release run on 3990ab9) | floorplan utilization 51.14% of the outline of RTL freeze, against the floorplan check's 50% |
+| 1.1 (`v1.1`) | the commit tagged `v1.1`, which records the run of 1dff63f | R19 to R21 (release run on 1dff63f), with the record of R16 to R18 | nothing |
+
+Release 1.0 stays buildable at its commit: a fresh clone of d7d9cb4 rebuilt
+its base with `make final gds` on 8 threads to a final DEF byte for byte
+that of R09 and R13. A sign-off of that commit would now fail its lock
+comparison, because the locked die-area goal changed after it (from at most
+28,424 to at most 30,262 um2).
 
 ## Targets and results
 
-Release 1.0 is tagged `v1.0`. Its release run, runs R13 to R15 on commit
-3990ab9, rebuilt every revision with `make signoff` in a fresh clone with an
-empty `build/`, and the whole sign-off with `--record` gave **SIGNOFF PASS**
-for the base (R13), ECO 1 alone (R14) and the revision with both ECOs (R15).
-Both ECO layouts are made on the base's routed database. The project's own
-checks passed on all three layouts except the floorplan check's
-utilization, which stays open (below). The statement of work counts the
-design as signed off when every sign-off passes and the project's own checks
-pass, so the design is not signed off in full, and the release is tagged
-with that item open. The tagged commit differs from 3990ab9 only in
-documents and run records.
+Release 1.1 is tagged `v1.1`. The design is signed off: its release run,
+runs R19 to R21, was `make signoff` with `--release` in a fresh clone of
+commit 1dff63f with an empty `build/`. It rebuilt every revision (the same
+final DEFs as the layouts of the record runs R16 to R18) and gave **SIGNOFF
+PASS** with `--release` for the base (R19), ECO 1 alone (R20) and the
+revision with both ECOs (R21), 30 checks passed in each, with the lock
+compared and every figure within 2% of the record. The project's own checks
+then passed on all three layouts: floorplan (48.01% at the floorplan, the
+outline, a scan-enable fanout of at most 32), reset paths, four-state
+reset, scan shift of all 16 chains, clocks, the equivalence of each final
+netlist with its RTL, the link handshake and the hand-off views of the base
+and of both ECOs. `signoff/pending` is empty. The run took 2 h 27 min on 8
+threads, with a largest single process of 12.9 GB. The tagged commit
+differs from 1dff63f only in documents and run records.
 
-| Target | Specified | Base (R13) | ECO 1 (R14) | Both ECOs (R15) |
+| Target | Specified | Base (R19) | ECO 1 (R20) | Both ECOs (R21) |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +53.3 ps func, +114.3 ps shift | +41.8 ps func, +108.9 ps shift | +41.8 ps func, +106.4 ps shift |
-| Hold, FF, 10 ps | slack >= 0 | +6.3 ps | +6.3 ps | +6.3 ps |
-| Clock insertion, skew |  | 201 ps, 36 ps | 201 ps, 36 ps | 201 ps, 36 ps |
+| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +104.9 ps func, +260.2 ps shift | +54.9 ps func, +248.5 ps shift | +54.9 ps func, +248.5 ps shift |
+| Hold, FF, 10 ps | slack >= 0 | +6.1 ps | +5.7 ps | +5.7 ps |
+| Clock insertion, skew |  | 198 ps, 28.6 ps | 198 ps, 28.7 ps | 198 ps, 28.7 ps |
 | Write lines per 1,000 cycles | >= 950 | 1,000 | 1,000 | 1,000 |
 | Read lines per 1,000 cycles (4 KB reads) | >= 950 | 1,000 | 1,000 | 1,000 |
 | Back-to-back 64-byte reads at L = 31 | >= 950 | 1,000 | 1,000 | 1,000 |
 | Mixed reads and writes, write latency 8 | 128,000 / (131 + 8) = 921 (spec. 9.12) | 921 | 921 | 921 |
 | Read header to first REQ flit | <= 11 cycles | 8 | 8 | 8 |
-| Static IR drop, 3 mW per macro | <= 2% per rail | 1.63% (11.4 mV) | 1.63% (11.4 mV) | 1.63% (11.4 mV) |
-| Power, workload |  | 172 mW | 172 mW | 172 mW |
+| Static IR drop, 3 mW per macro | <= 2% per rail | 1.58% (11.1 mV) | 1.58% (11.1 mV) | 1.58% (11.1 mV) |
+| Power, workload |  | 172.7 mW | 172.7 mW | 172.7 mW |
 | DRC, LVS | no class beyond a stock block's | 0 new markers, LVS clean | 0 new markers, LVS clean | 0 new markers, LVS clean |
-| Die area | <= 28,424 um2 | 28,424 um2 | 28,424 um2 | 28,424 um2 |
-| Cells | about 52,000 (estimate) | 58,769 synthesized, 80,752 routed | 58,320 synthesized, 80,923 routed | 58,480 synthesized, 80,972 routed |
-| ECO cells added, resized, moved | <= 400 over both ECOs | n/a | 171, 0, 0 | 220, 0, 0 |
-| SLVT share of cells | <= 25% | 1.9% routed, 1.8% synthesized | 1.9% routed | 1.9% routed |
+| Die area | <= 30,262 um2 | 30,250 um2 | 30,250 um2 | 30,250 um2 |
+| Utilization at the floorplan | 48% (own check: 47 to 50%) | 48.01% | as the base | as the base |
+| Cells | about 52,000 (estimate) | 58,769 synthesized, 80,650 routed | 58,320 synthesized, 80,861 routed | 58,480 synthesized, 80,910 routed |
+| ECO cells added, resized, moved | <= 400 over both ECOs | n/a | 211, 0, 0 | 260, 0, 0 |
+| SLVT share of cells | <= 25% | 2.9% routed, 1.8% synthesized | 3.0% routed | 3.0% routed |
 | Equivalence with the RTL | proved | proved (sign-off and own check) | proved against the patched RTL | proved against the patched RTL |
 | Frozen clock tree, placement, pins, outline | unchanged | n/a | held, 7 added sinks | held, 10 added sinks |
 | RO writes behind a slow Comp, per 1,000 cycles | ECO 1: >= 900 with RO_ENABLE set | n/a | 955 set, 293 clear | 955 set, 293 clear |
 | Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5% and 99.2%; 27 and 19 | 99.5% and 99.2%; 27 and 19 | 99.5% and 99.2%; 27 and 19 |
 
-The base layout of R13 is byte for byte that of run R09 (commit 8e4c7da),
-which first signed it off. Runs R10 and R11 signed off earlier ECO layouts
-whose new scan flops overloaded one scan-enable leaf each. The records of
-every run are in `runs/`.
+The records of every run are in `runs/`; `runs/r16_r21_release11.rst` gives
+release 1.0's base (R13) beside the new one, with the worst paths of each.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure, and each run in
-`runs/runs.rst`. In short:
+`signoff/pending` is empty: no check of the sign-off or of the project's
+own is open. Each run stands in `runs/runs.rst`. Below are the figures that
+are held to a derived bound and the known weaknesses:
 
-- The frozen core starts at 51.14% utilization at the floorplan, above the
-  50% that the floorplan check allows. The outline was frozen at RTL freeze at
-  48.01%, and the RTL changes since then add function that the statement of
-  work requires: the non-posted queue (DR-16), the completion descriptors
-  that let one-line reads run at one line per cycle (DR-22) and the early
-  grant store in every tracker entry (DR-30). The netlist has 58,769
-  synthesized cells, 13% over the planned 52,000, and the specification's
-  planned size is now about 59,000. Three synthesis attempts on the same RTL
-  did not bring it under 50%. Effort high and goal area each kept the same
-  netlist, and a free register policy saved 0.6% of the area and missed the
-  clock by 22 ps at the estimate. Allowing the sub-unit drives would save
-  5.5% but missed the clock by 130 ps at the estimate, and they stay barred
-  for M1 access. The die area is held at its limit of 28,424 um2, so the item
-  stays open.
 - The mixed read and write figure is 921 lines per 1,000 cycles. The review's
   950 (DR-09) is above the bound that the ordering rule "a read waits for the
   Comp of older writes" sets at the bench's write latency of 8 cycles,
   128,000 / (131 + 8) = 921 (specification, section 9.12), so the bench holds
   the figure to that bound, and DR-09's own fault has its own check.
 - Known weaknesses, none of them failing a check:
-  - Hold at the fast corner has 6.3 ps of slack, and both hold and the static
-    drop rest on the register files' typical-only views.
+  - Hold at the fast corner has 6.1 ps of slack in the base and 5.7 ps in
+    the ECO revisions, and both hold and the static drop rest on the
+    register files' typical-only views.
   - A home that sends a PCrdGrant with no RetryAck behind it keeps one
     tracker entry out of use until a core reset (interface specification,
     section 6.5).
@@ -132,6 +136,15 @@ equivalence of the final netlist (`equiv-final`); each has a `-bad` target
 that shows it failing on a bad input, except the equivalence check. With
 `REVISION=eco1` or `REVISION=eco` they judge that ECO revision (details in
 `tools/README.rst`).
+
+A release is signed off in two steps, because sign-off compares a release
+run's figures with `runs/signoff.csv` and does not write that file in the
+same run. First the figures are recorded on the layouts to be released,
+with `signoff run CONFIG --record` (whole, or `--only` the checks that give
+the recorded figures), and the file is committed. Then `make signoff
+SIGNOFF_ARGS=--release` in a fresh clone with an empty `build/` rebuilds
+every revision and signs each off whole with `--release`, which fails on
+any open item and on any figure more than 2% from the record.
 
 The test command is `make ci`.
 
