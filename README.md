@@ -92,6 +92,12 @@ are held to a derived bound and the known weaknesses:
   - Hold at the fast corner has 6.1 ps of slack in the base and 5.7 ps in
     the ECO revisions, and both hold and the static drop rest on the
     register files' typical-only views.
+  - The floorplan check judges the base on its placed layout, so a change
+    to the scan_en tree after placement shows only in the ECO layouts'
+    check, which read the final layout. Setup repair once merged scan_en
+    leaves after placement (run R16's record); the tree's buffers are now
+    held from placement on, and the base's final layout has a largest
+    fanout of 32, read from its DEF, not by the check.
   - A home that sends a PCrdGrant with no RetryAck behind it keeps one
     tracker entry out of use until a core reset (interface specification,
     section 6.5).
