@@ -28,7 +28,7 @@
    end;
  
  -- -----------------------------------------------------------------------------
-@@ -94,6 +101,8 @@
+@@ -96,6 +103,8 @@
    lost        : array [requester_t] of count_t;
    core_resets : 0..CORE_RESETS;
    pcie_resets : 0..PCIE_RESETS;
@@ -37,7 +37,7 @@
  
  -- -----------------------------------------------------------------------------
  -- Helpers
-@@ -126,6 +135,23 @@
+@@ -128,6 +137,23 @@
    end;
  end;
  
@@ -61,7 +61,7 @@
  function older_writes_committed(r : requester_t; e : entry_t) : boolean;
  begin
    return forall o : entry_t do
-@@ -140,6 +166,13 @@
+@@ -142,6 +168,13 @@
    end;
  end;
  
@@ -75,7 +75,7 @@
  function same_line_write_ahead(r : requester_t; e : entry_t) : boolean;
  begin
    return exists o : entry_t do
-@@ -301,16 +334,6 @@
+@@ -323,16 +356,6 @@
    end;
  end;
  
@@ -89,10 +89,10 @@
 -  end;
 -end;
 -
- procedure resend_oldest(r : requester_t; h : home_t; k : kind_t);
- var pick : entry_t;
- var found : boolean;
-@@ -400,6 +423,10 @@
+ -- An early grant is kept by the lowest live entry of its home that keeps
+ -- none. The entry keeps it after it retires and is not allocated meanwhile.
+ procedure keep_grant(r : requester_t; h : home_t; k : kind_t);
+@@ -448,6 +471,10 @@
      end;
      core_resets := core_budget;
      pcie_resets := pcie_budget;
@@ -103,7 +103,7 @@
    end;
  end;
  
-@@ -410,9 +437,12 @@
+@@ -458,10 +485,13 @@
  ruleset r : requester_t do
  
    -- Allocate
@@ -112,13 +112,14 @@
 +  -- changes nothing for any other, and the duplicate states are left out.
 +  ruleset k : kind_t; l : line_t; ro : boolean do
      rule "allocate"
--      !draining[r] & allocated[r] < REQUESTS & exists e : entry_t do !live(r, e) end
-+      !draining[r] & allocated[r] < REQUESTS & exists e : entry_t do !live(r, e) end &
+       !draining[r] & allocated[r] < REQUESTS &
+-      exists e : entry_t do !live(r, e) & !keeps[r][e] end
++      exists e : entry_t do !live(r, e) & !keeps[r][e] end &
 +      (ro -> (k = WRITE & exists o : entry_t do live(r, o) & entries[r][o].kind = WRITE end))
      ==>
      var slot : entry_t;
      begin
-@@ -429,6 +459,7 @@
+@@ -478,6 +508,7 @@
          x.gen := false;
          x.retried := false;
          x.committed := false;
@@ -126,7 +127,7 @@
          if k = READ then
            x.sees := last_write[r][l];
          else
-@@ -447,28 +478,35 @@
+@@ -496,28 +527,35 @@
      rule "issue"
        (entries[r][e].phase = WAIT | entries[r][e].phase = HELD) &
        (!draining[r] | (DRAIN_RULE & entries[r][e].kind = WRITE)) &
@@ -175,7 +176,7 @@
      end;
  
      -- RetryAck
-@@ -485,9 +523,6 @@
+@@ -535,9 +573,6 @@
        entries[r][e].phase := RETRIED;
        if k = WRITE then
          entries[r][e].retried := true;
@@ -183,9 +184,9 @@
 -          cancel_younger(r, e);
 -        endif;
        endif;
-       if held[r][h][k] > 0 then
-         held[r][h][k] := held[r][h][k] - 1;
-@@ -510,9 +545,6 @@
+       take_grant(r, h, k, taken);
+       if taken then
+@@ -560,9 +595,6 @@
          x.retried := false;
          undefine w.dbid_val;
          undefine w.dbid_comp;
@@ -195,7 +196,7 @@
        end;
      end;
  
-@@ -578,11 +610,23 @@
+@@ -628,11 +660,23 @@
    end;
  
    -- Drain done
@@ -219,7 +220,7 @@
    end;
  
    -- PCIe reset
-@@ -672,6 +716,7 @@
+@@ -724,6 +768,7 @@
            b.comp := false;
            b.payload := NO_DATA;
            undefine b.dat_seq;
@@ -227,7 +228,7 @@
            if k = WRITE then
              links[r][e].dbid := true;
              links[r][e].dbid_val := slot;
-@@ -728,7 +773,8 @@
+@@ -780,7 +825,8 @@
        if x.payload = DATA then
          assert x.dat_seq + 1 > applied[x.line][x.owner] "write applied out of order";
          assert forall o : entry_t do
@@ -237,7 +238,7 @@
              -> entries[x.owner][o].committed
          end "write observable before an older write";
          applied[x.line][x.owner] := x.dat_seq + 1;
-@@ -818,3 +864,20 @@
+@@ -870,3 +916,20 @@
  
  liveness "every request completes"
    quiescent();
