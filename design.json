@@ -38,6 +38,7 @@
     "rtl/iob_tracker.sv",
     "rtl/iob_tracker_grants.sv",
     "rtl/iob_tracker_pick.sv",
+    "rtl/iob_tracker_oldest.sv",
     "rtl/iob_write_buffer.sv",
     "rtl/orcasta_iob.sv"
   ],

@@ -102,6 +102,7 @@ module iob_tracker
   // Older entries of any kind, one bit a pair
   logic [E-1:0]       first_older [E];
   logic [E-1:0]       age         [E];
+  logic [E-1:0][E-1:0] age_rows;
 
   // Readiness terms, one cycle behind the state they are built from
   logic [E-1:0]       older_nocomp_q;
@@ -118,13 +119,9 @@ module iob_tracker
   logic [E-1:0] grant_holding;
 
   iob_tracker_pick #(
-    .WIDTH  (E),
-    .ROTATE (1'b0)
+    .WIDTH (E)
   ) u_free_pick (
-    .clk     (clk),
-    .srst_n  (srst_n),
     .request (~live & ~grant_holding),
-    .advance (1'b0),
     .grant   (free_grant),
     .index   (free_index),
     .any     (free_any)
@@ -166,6 +163,10 @@ module iob_tracker
   logic         hazard_any_q;
   logic [5:0]   hazard_new_index_q;
   logic [E-1:0] fast_onehot;
+  logic         new_ready_q;
+  logic [E-1:0] new_waiting;
+  logic [E-1:0] req_waiting;
+  logic         req_waiting_any;
 
   // Same-line writes retire in order, so only the youngest one is matched
   always_comb begin
@@ -190,12 +191,22 @@ module iob_tracker
   // A write waits only for same-line writes, a read also for every Comp
   assign new_ready = !hazard_any && (req_line.write || !nocomp_any);
 
+  // Every live entry is older than the one allocated, so the new request
+  // takes the fast path only while no entry waits for its REQ. An entry
+  // allocated ready last cycle waits too, although its hazard flag clears
+  // only at the next edge. One that is loaded this cycle no longer waits.
+  assign new_waiting     = new_ready_q ? alloc_onehot_q : '0;
+  assign req_waiting     = (first_ready | granted | new_waiting) & ~issue_vec;
+  assign req_waiting_any = |req_waiting;
+
   always_ff @(posedge clk) begin
     if (!srst_n) begin
       fast_q         <= 1'b0;
+      new_ready_q    <= 1'b0;
       alloc_onehot_q <= '0;
     end else begin
-      fast_q         <= alloc_fire && new_ready;
+      fast_q         <= alloc_fire && new_ready && !req_waiting_any;
+      new_ready_q    <= alloc_fire && new_ready;
       alloc_onehot_q <= alloc_onehot;
     end
   end
@@ -395,14 +406,11 @@ module iob_tracker
 
   assign late_request = (first_ready | granted) & ~fast_onehot & ~late_onehot_q;
 
-  iob_tracker_pick #(
-    .WIDTH  (E),
-    .ROTATE (1'b1)
+  iob_tracker_oldest #(
+    .WIDTH (E)
   ) u_late_pick (
-    .clk     (clk),
-    .srst_n  (srst_n),
     .request (late_request),
-    .advance (late_fire),
+    .age     (age_rows),
     .grant   (late_grant),
     .index   (late_pick_index),
     .any     (late_any)
@@ -438,10 +446,11 @@ module iob_tracker
     end
   end
 
-  // A macro read already made wins over the request that was just allocated.
-  // A first read stops loading once drain_req is up, and the entry left is dropped.
+  // A fast request is chosen only when nothing was picked in its allocation
+  // cycle, so it never meets a late load. A first read stops loading once
+  // drain_req is up, and the entry left is dropped.
   assign late_load = late_q && req_credit && (late_resend || late_write || !drain_req);
-  assign fast_load = fast_q && !late_q && req_credit && (fast_write_q || !drain_req);
+  assign fast_load = fast_q && req_credit && (fast_write_q || !drain_req);
   assign issue_vec = (late_load ? late_onehot_q : '0) | (fast_load ? alloc_onehot_q : '0);
 
   // ---------------------------------------------------------------------------
@@ -459,14 +468,11 @@ module iob_tracker
   // Every older write must have its Comp, unless an older retry forces a cancel
   assign data_request = live & write & dbid_held & ~data_picked & (~older_nocomp_q | older_retry_q);
 
-  iob_tracker_pick #(
-    .WIDTH  (E),
-    .ROTATE (1'b1)
+  iob_tracker_oldest #(
+    .WIDTH (E)
   ) u_data_pick (
-    .clk     (clk),
-    .srst_n  (srst_n),
     .request (data_request),
-    .advance (data_pick),
+    .age     (age_rows),
     .grant   (data_grant),
     .index   (data_grant_index),
     .any     (data_any)
@@ -760,6 +766,12 @@ module iob_tracker
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < E; i++) begin
+      age_rows[i] = age[i];
+    end
+  end
+
   // ---------------------------------------------------------------------------
   // Status
   // ---------------------------------------------------------------------------
@@ -800,5 +812,26 @@ module iob_tracker
 
   a_pick_ready : assert property (@(posedge clk) disable iff (!srst_n)
     reset_seen |-> (pick_vec & ~(live & dbid_held)) == '0);
+
+  // No request is chosen for a REQ credit while an older one waits. A read
+  // left by a drain is dropped, not passed.
+  logic [E-1:0] late_passes;
+  logic [E-1:0] data_passes;
+
+  always_comb begin
+    for (int j = 0; j < E; j++) begin
+      late_passes[j] = late_grant[j] && |(age[j] & req_waiting);
+      data_passes[j] = data_grant[j] && |(age[j] & data_request);
+    end
+  end
+
+  a_late_oldest : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen && late_fire && !drain_req && !drain_q |-> late_passes == '0);
+
+  a_fast_alone : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen && fast_load |-> $past(!req_waiting_any));
+
+  a_data_oldest : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen && data_pick |-> data_passes == '0);
 
 endmodule

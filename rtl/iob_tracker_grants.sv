@@ -48,13 +48,9 @@ module iob_tracker_grants #(
   assign request      = shown ? (node_match & live & ~holding) : take_request;
 
   iob_tracker_pick #(
-    .WIDTH  (ENTRIES),
-    .ROTATE (1'b0)
+    .WIDTH (ENTRIES)
   ) u_pick (
-    .clk     (clk),
-    .srst_n  (srst_n),
     .request (request),
-    .advance (1'b0),
     .grant   (pick),
     .index   (),
     .any     (pick_any)

@@ -1,16 +1,12 @@
 // -----------------------------------------------------------------------------
 // iob_tracker_pick.sv
-// One-hot picker with optional rotating priority
+// One-hot picker, lowest index first
 // -----------------------------------------------------------------------------
 
 module iob_tracker_pick #(
-  parameter int WIDTH  = 48,
-  parameter bit ROTATE = 1'b0
+  parameter int WIDTH = 48
 ) (
-  input  logic             clk,
-  input  logic             srst_n,
   input  logic [WIDTH-1:0] request,
-  input  logic             advance,
   output logic [WIDTH-1:0] grant,
   output logic [5:0]       index,
   output logic             any
@@ -33,27 +29,11 @@ module iob_tracker_pick #(
   // Grant
   // ---------------------------------------------------------------------------
 
-  logic [WIDTH-1:0] above;
-  logic [WIDTH-1:0] upper_request;
-  logic [WIDTH-1:0] upper_seen;
   logic [WIDTH-1:0] all_seen;
-  logic             upper_any;
-  logic             use_upper;
 
-  assign upper_request = request & above;
-  assign upper_seen    = prefix_or(upper_request);
-  assign all_seen      = prefix_or(request);
-  assign upper_any     = upper_seen[WIDTH-1];
-  assign any           = all_seen[WIDTH-1];
-  assign use_upper     = ROTATE && upper_any;
-
-  always_comb begin
-    if (use_upper) begin
-      grant = upper_request & ~(upper_seen << 1);
-    end else begin
-      grant = request & ~(all_seen << 1);
-    end
-  end
+  assign all_seen = prefix_or(request);
+  assign any      = all_seen[WIDTH-1];
+  assign grant    = request & ~(all_seen << 1);
 
   // Index by OR trees
   always_comb begin
@@ -63,26 +43,6 @@ module iob_tracker_pick #(
         index = index | 6'(i);
       end
     end
-  end
-
-  // ---------------------------------------------------------------------------
-  // Rotation
-  // ---------------------------------------------------------------------------
-
-  if (ROTATE) begin : g_rotate
-    logic [WIDTH-1:0] above_q;
-
-    always_ff @(posedge clk) begin
-      if (!srst_n) begin
-        above_q <= '0;
-      end else if (advance && any) begin
-        above_q <= use_upper ? ~upper_seen : ~all_seen;
-      end
-    end
-
-    assign above = above_q;
-  end else begin : g_fixed
-    assign above = '0;
   end
 
 endmodule
