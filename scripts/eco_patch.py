@@ -487,6 +487,11 @@ def build(net):
         return made[net]
     if net in depends:
         pass
+    elif net in ties and net in routed.inputs:
+        # A test port held in every mode is read where it stands, as the
+        # routed netlist reads it
+        made[net] = f"[find_net {{{net}}}]"
+        return made[net]
     elif value in by_value and by_value[value] in routed.inputs:
         # A port that nothing read gets the input buffer and hold delay that
         # the flow gives every data input
