@@ -64,7 +64,8 @@ start state that leaves it out is also checked.
 ``murphi/iob_tracker_pipe.m`` is the tracker stage at register level. One
 rule firing is one edge of ``clk_core``. Its inputs in a cycle are a line
 request at the FIFO head, one RXRSP flit and one RXDAT flit, each chosen
-freely among those the fabric owes. The tables are listed below.
+freely among those the fabric owes, and whether a REQ credit is free. The
+tables are listed below.
 
 =====================  =========================================================
 Table                  Content
@@ -74,16 +75,25 @@ Kind and line          Read or posted write, line address
 Comp, data sent        Per write entry
 Hazard mask            Per entry, older live writes to the same line
 Older-write mask       Per entry, every older live posted write
+Age row                Per entry, every older live entry of either kind
 =====================  =========================================================
 
 In one cycle the new request is matched against every live entry, its masks
-are written and it may win REQ arbitration. Waiting entries go ahead of it,
-and each arbiter takes the lowest ready index. Responses, TXDAT and
-retirements are applied in the same edge. Only two bypasses exist, as the
-plan states them: allocation may take an entry that retires in the same cycle,
-and the new request may issue in its allocation cycle when its match is empty.
-A response seen in a cycle makes a waiting entry eligible in the next cycle
-only.
+and age row are written and it may win REQ arbitration. REQ and TXDAT are
+granted oldest first. An entry is granted when it is ready and no entry
+marked older in its age row is ready. The new request is younger than every
+live entry, so it issues in its allocation cycle only when no waiting entry
+is ready and a REQ credit is free. Allocation takes the lowest free entry.
+Responses, TXDAT and retirements are applied in the same edge. Only two
+bypasses exist, as the plan states them: allocation may take an entry that
+retires in the same cycle, and the new request may issue in its allocation
+cycle when its match is empty. A response seen in a cycle makes a waiting
+entry ready in the next cycle only.
+
+The constant ``OLDEST_FIRST`` set to false restores the lowest-index REQ and
+TXDAT picks of release 1.1, with waiting entries still ahead of the new
+request. The ``pipe_lowest_first`` run uses it to show that the age checks
+of section 2 see that pick.
 
 2. Checked properties
 =====================
@@ -115,9 +125,14 @@ Order                   A write's data reaches memory only after     Message
 Order                   A write performed at a home implies that     Message
                         every older write of its requester was
                         performed or is still owed
-Order                   Hazard and older-write masks equal program   Pipeline
-                        order in every cycle, REQ and TXDAT never
-                        leave ahead of an older write
+Order                   Hazard and older-write masks and age rows    Pipeline
+                        equal program order in every cycle, REQ and
+                        TXDAT never leave ahead of an older write
+Order                   No ready entry is passed by a younger one    Pipeline
+                        for REQ or TXDAT, the new request issues at
+                        once only when no older entry is ready, and
+                        neither a free REQ credit nor TXDAT is left
+                        unused while an entry is ready for it
 Deadlock                No stuck state, every request completes      Both
 ======================  ===========================================  ===========
 
@@ -133,23 +148,26 @@ it.
 The runs and their sizes are given in the following table. ``make model``
 runs each of them. A run with a rule switched off must fail, and the failure
 is the counterexample of section 4. The times were measured with
-``THREADS=2``, and each covers the check and the liveness pass only.
-Generation and compilation add about 15 s per run. A failing run stops at the
-first error that a thread reaches, so its state count varies from run to run.
-The ``messages`` run took 109 s on a second run.
+``THREADS=4`` on a shared machine in one ``make model`` run, which took
+7 min 39 s with generation and compilation of all fifteen runs (section 8.2),
+and each time covers the check and the liveness pass only. A failing run stops
+at the first error that a thread reaches, so its state count and trace vary
+from run to run.
 
 =================================  =======================================================  ==========  =====  ===============
 Run                                Size                                                     States      Time   Result
 =================================  =======================================================  ==========  =====  ===============
-``messages``                       2 requesters, 2 homes of 1 buffer, 2 entries,            1,281,998   122 s  Pass
+``messages``                       2 requesters, 2 homes of 1 buffer, 2 entries,            1,281,998   79 s   Pass
                                    2 requests each, 2 lines (one per home)
-``messages_resets``                1 requester, 2 homes of 1 buffer, 2 entries,             381,022     16 s   Pass
+``messages_resets``                1 requester, 2 homes of 1 buffer, 2 entries,             381,022     9 s    Pass
                                    3 requests, 3 lines, one core and one PCIe reset
-``messages_no_cancel``             As ``messages``, cancel rule off                         641,794     29 s   Deadlock
-``messages_one_home_no_cancel``    As ``messages_resets`` without resets, cancel rule off   1,960       0 s    Deadlock
-``messages_resets_drop_writes``    As ``messages_resets``, drain drops unissued writes      23,525      0 s    Invariant fails
-``pipe``                           3 entries, 2 lines, 5 requests                           11,844      6 s    Pass
-``pipe_no_masking``                As ``pipe``, retire not masked into the new row          130         0 s    Invariant fails
+``messages_no_cancel``             As ``messages``, cancel rule off                         745,176     16 s   Deadlock
+``messages_one_home_no_cancel``    As ``messages_resets`` without resets, cancel rule off   1,959       0 s    Deadlock
+``messages_resets_drop_writes``    As ``messages_resets``, drain drops unissued writes      22,573      0 s    Invariant fails
+``pipe``                           3 entries, 2 lines, 5 requests, REQ credit free or       13,586      9 s    Pass
+                                   not in each cycle
+``pipe_no_masking``                As ``pipe``, retire not masked into the new row          1,720       0 s    Invariant fails
+``pipe_lowest_first``              As ``pipe``, REQ and TXDAT picks lowest index first      389         0 s    Assertion fails
 =================================  =======================================================  ==========  =====  ===============
 
 The first message configuration with 3 requests each, 3 lines and both resets
@@ -272,6 +290,27 @@ while W3 holds its DBID, then ``rst_pcie_n``. W2 must issue during the drain,
 W3 must send its data only after the Comp of W2, and the memory image must
 hold all three writes.
 
+4.8 Younger entry picked for REQ
+--------------------------------
+
+With the lowest-index picks (run ``pipe_lowest_first``), read 0 of line B
+takes entry 0 in a cycle without a REQ credit and waits. Read 1 of line A
+arrives with a credit, so read 0 issues and read 1 waits in entry 1. CompData
+for read 0 arrives in a cycle without a credit, and read 2 of line A takes
+entry 0 as it retires. When the credit returns, reads 1 and 2 are both ready
+and the pick grants entry 0, so read 2 passes read 1. The model reports the
+assertion that no ready request is passed by a younger one after 4 steps.
+Under steady REQ credit pressure with low entries refilled, the same pick can
+hold read 1 without bound. The oldest-first picks grant read 1, and ``pipe``
+passes.
+
+The bench case for this counterexample is a read in a high entry held
+without a REQ credit while low entries retire and are refilled by new reads,
+with credits returned one at a time. The read in the high entry must issue
+at the first credit, ahead of every read allocated after it, and every REQ
+flit must follow allocation order among the requests that were ready
+together.
+
 5. Decisions
 ============
 
@@ -310,8 +349,10 @@ The models fixed the following points, which the specification must state.
    allocation cycle only when its match against all entries live at the start
    of the cycle is empty, and a response affects eligibility one cycle later.
 #. Allocation takes the lowest entry that is free or retires in the cycle.
-   REQ takes the lowest eligible waiting entry ahead of the new request, and
-   TXDAT takes the lowest ready write.
+   REQ takes the oldest ready entry, and the new request issues in its
+   allocation cycle only when no older entry is ready. TXDAT takes the oldest
+   ready write. A cycle without a REQ credit issues nothing and leaves no
+   state behind, so the same oldest entry is granted at the next credit.
 
 6. Limits
 =========
@@ -328,9 +369,29 @@ The message model leaves out the following:
 * runs with two requesters and resets together, and with two buffers per
   home, which exceeded the time limit.
 
-The pipeline model leaves out retry, PCrdGrant and WriteDataCancel, which the
-message model covers, and it holds no DBID values, payload reads or resets.
-Its arbiters are fixed-priority, so other arbitration orders are unchecked.
+The pipeline model leaves out the following:
+
+* retry, PCrdGrant and WriteDataCancel, which the message model covers, so
+  resends never compete with first requests in the REQ pick, and no entry
+  holds a grant that keeps it from the free-entry pick;
+* DBID values, payload reads, resets and the drain;
+* every field but kind and line, and sizes beyond 3 entries, 2 lines and 5
+  requests against the 35 entries as built;
+* the two-cycle REQ path. The RTL picks in one cycle and loads the REQ flit
+  register in the next, and decides the fast path in the allocation cycle.
+  The model picks and issues in one step, so the terms that keep an entry
+  picked last cycle, or allocated ready last cycle, from being passed are not
+  checked, nor is a credit that is taken one cycle late;
+* the REQ credit count. A credit is free or not in each cycle at the model's
+  choice, which covers every return pattern of the counter but not its
+  bound. TXDAT credits are left out, and a ready write always sends;
+* age bits for pairs with a free entry. The RTL keeps one bit for every pair
+  and masks free entries where the bits are used, while the model clears an
+  entry's column when it retires;
+* the bound on the wait for REQ. The model checks that no ready request is
+  passed by a younger one, and its liveness property only requires that every
+  request can complete, so the wait for at most TRACKER_ENTRIES - 1 older
+  entries is not checked as a bound.
 
 7. Running
 ==========
@@ -338,9 +399,10 @@ Its arbiters are fixed-priority, so other arbitration orders are unchecked.
 The models run outside CI with ``make -f murphi/model.mk model``, or
 ``make model`` from the top-level Makefile that includes it. Rumur comes from
 the Debian package ``rumur``. ``THREADS`` sets the checker threads (default 4
-when the file is used alone). Output goes to ``build/model``, with one
-``.log`` and one ``.result`` line per run, and the target fails when a
-passing run finds an error or a run with a rule switched off does not.
+when the file is used alone). Output goes to ``build/model``, or to the folder
+that ``MODEL_OUT`` names, with one ``.log`` and one ``.result`` line per run,
+and the target fails when a passing run finds an error or a run with a rule
+switched off does not.
 ``make model`` includes the runs of the ECO revision (section 8), and
 ``make model-eco1`` runs those alone.
 
@@ -393,28 +455,29 @@ at its home while an older write waits for its resend.
 --------
 
 The ECO runs, their sizes and results are listed below. Every home has one
-buffer. The runs were timed with ``THREADS=2``, and each time covers the
-check and the liveness pass. Generation and compilation add one to three
-minutes per run on a loaded machine. The ``eco1_messages`` run took 192 s on
-a second run.
+buffer. The figures are those of one ``make model`` run with ``THREADS=4`` on
+a shared machine, with the message model that keeps a PCrdGrant ahead of its
+RetryAck (section 1.1) and the oldest-first picks; each time covers the check
+and the liveness pass. The whole ``make model`` run, with generation and
+compilation of all fifteen runs, took 7 min 39 s.
 
 =================================  ======================================================  ==========  =====  ===============
 Run                                Size                                                    States      Time   Result
 =================================  ======================================================  ==========  =====  ===============
-``eco1_messages``                  2 requesters, 2 homes, 2 entries, 2 requests each,      2,190,804   181 s  Pass
+``eco1_messages``                  2 requesters, 2 homes, 2 entries, 2 requests each,      2,201,112   145 s  Pass
                                    2 lines, RO_ENABLE set
-``eco1_messages_resets``           1 requester, 2 homes, 2 entries, 3 requests, 3 lines,   1,662,496   77 s   Pass
+``eco1_messages_resets``           1 requester, 2 homes, 2 entries, 3 requests, 3 lines,   1,667,744   50 s   Pass
                                    one core and one PCIe reset, RO_ENABLE set, one
                                    configuration write that may clear it
-``eco1_messages_switch_on``        1 requester, 2 homes, 2 entries, 3 requests, 3 lines,   252,270     12 s   Pass
+``eco1_messages_switch_on``        1 requester, 2 homes, 2 entries, 3 requests, 3 lines,   253,012     7 s    Pass
                                    RO_ENABLE clear, one write that may set it
-``eco1_messages_three``            1 requester, 1 home, 3 entries, 3 requests, 3 lines,    370,180     15 s   Pass
+``eco1_messages_three``            1 requester, 1 home, 3 entries, 3 requests, 3 lines,    373,810     10 s   Pass
                                    RO_ENABLE set
-``eco1_messages_no_hazard``        1 requester, 2 homes, 2 entries, 3 requests, 3 lines,   2,575       0 s    Invariant fails
+``eco1_messages_no_hazard``        1 requester, 2 homes, 2 entries, 3 requests, 3 lines,   1,137       0 s    Assertion fails
                                    RO_ENABLE set, relaxed writes skip the same-line wait
-``eco1_messages_not_waited``       As ``eco1_messages_no_hazard``, younger writes do not   10,332      1 s    Invariant fails
+``eco1_messages_not_waited``       As ``eco1_messages_no_hazard``, younger writes do not   19,857      0 s    Assertion fails
                                    wait for relaxed ones instead
-``eco1_messages_no_cancel``        As ``eco1_messages_no_hazard``, no write is cancelled,  8,473       0 s    Deadlock
+``eco1_messages_no_cancel``        As ``eco1_messages_no_hazard``, no write is cancelled,  3,177       0 s    Deadlock
                                    with or without RO, instead
 =================================  ======================================================  ==========  =====  ===============
 
@@ -423,6 +486,13 @@ count varies from run to run. Without the size cut of section 8.1,
 ``eco1_messages`` reached 6,863,718 states in 418 s with ``THREADS=4``,
 with the cancel still made at RetryAck and DBIDResp, and was over the
 five-minute limit.
+
+From the change that kept early grants in the message model until release
+2.0, two hunks of the ECO patch did not apply, and ``make model`` stopped at
+the patch, so the ECO runs were not run for releases 1.0 and 1.1. Continuous
+integration does not run the models. The patch was then rebased without a
+change to its rules, and the runs above are its first results on the current
+message model.
 
 8.3 Counterexamples
 -------------------

@@ -13,6 +13,10 @@ const
   REQUESTS       : 5;
   RETIRE_MASKING : true;
 
+  -- False gives the release 1.1 REQ and TXDAT picks, lowest index first with
+  -- every waiting entry still ahead of the new request
+  OLDEST_FIRST   : true;
+
 -- -----------------------------------------------------------------------------
 -- Types
 -- -----------------------------------------------------------------------------
@@ -34,6 +38,7 @@ type
     sent   : boolean;
     hazard : row_t;
     older  : row_t;
+    age    : row_t;
   end;
 
   fabric_rec : record
@@ -46,9 +51,10 @@ type
 -- State
 -- -----------------------------------------------------------------------------
 
--- The table holds what the flip-flops hold at a clock edge. The fabric record
--- says which responses the home still owes an entry, and age is a ghost
--- matrix (age[a][b] means a is older than b) kept only for the invariants.
+-- The table holds what the flip-flops hold at a clock edge, and its age row
+-- is the one the picks read. The fabric record says which responses the home
+-- still owes an entry. The age matrix here is a ghost (age[a][b] means a is
+-- older than b) kept as program order for the invariants.
 var
   table     : array [entry_t] of entry_rec;
   fabric    : array [entry_t] of fabric_rec;
@@ -124,12 +130,15 @@ end;
 
 -- Each firing is one rising edge of clk_core. The parameters are what the
 -- registered inputs hold in the cycle: a request at the FIFO head, one RXRSP
--- flit and one RXDAT flit. REQ, TXDAT and allocation each take the lowest
--- ready index, and a waiting entry goes ahead of the new request for REQ.
+-- flit, one RXDAT flit and whether a REQ credit is free. REQ and TXDAT take
+-- the oldest ready entry by the age rows, and allocation the lowest free one.
+-- The new request is younger than every live entry, so it issues at once only
+-- when no waiting entry is ready.
 ruleset
   valid : boolean; kind : kind_t; line : line_t;
   rsp : rsp_t; rsp_entry : entry_t;
-  dat_valid : boolean; dat_entry : entry_t
+  dat_valid : boolean; dat_entry : entry_t;
+  credit : boolean
 do
   rule "cycle"
     (valid -> allocated < REQUESTS) &
@@ -142,8 +151,9 @@ do
   var retiring  : row_t;
   var match     : row_t;
   var writes    : row_t;
-  var eligible  : array [0..ENTRIES] of boolean;
+  var ready     : array [0..ENTRIES] of boolean;
   var data_ok   : array [entry_t] of boolean;
+  var passed    : boolean;
   var take      : boolean;
   var new_issue : boolean;
   var comp_in   : row_t;
@@ -180,11 +190,19 @@ do
     endif;
 
     -- TXDAT arbitration
-    data_pick := ENTRIES;
     for e : entry_t do
       data_ok[e] := table[e].state = ACCEPTED & !table[e].sent & older_complete(table[e].older);
+    end;
+    data_pick := ENTRIES;
+    for e : entry_t do
       if data_ok[e] & data_pick = ENTRIES then
-        data_pick := e;
+        passed := false;
+        if OLDEST_FIRST then
+          passed := exists j : entry_t do data_ok[j] & table[e].age[j] end;
+        endif;
+        if !passed then
+          data_pick := e;
+        endif;
       endif;
     end;
 
@@ -220,17 +238,25 @@ do
 
     -- REQ arbitration
     for e : entry_t do
-      eligible[e] := table[e].state = WAIT & clear_row(table[e].hazard) &
-                     (table[e].kind = READ -> older_complete(table[e].older));
+      ready[e] := table[e].state = WAIT & clear_row(table[e].hazard) &
+                  (table[e].kind = READ -> older_complete(table[e].older));
     end;
-    eligible[ENTRIES] := take & clear_row(match) &
-                         (kind = READ -> older_complete(writes));
+    ready[ENTRIES] := take & clear_row(match) &
+                      (kind = READ -> older_complete(writes));
     req_pick := ENTRIES + 1;
-    for i : 0..ENTRIES do
-      if eligible[i] & req_pick = ENTRIES + 1 then
-        req_pick := i;
-      endif;
-    end;
+    if credit then
+      for i : 0..ENTRIES do
+        if ready[i] & req_pick = ENTRIES + 1 then
+          passed := false;
+          if OLDEST_FIRST & i < ENTRIES then
+            passed := exists j : entry_t do ready[j] & table[i].age[j] end;
+          endif;
+          if !passed then
+            req_pick := i;
+          endif;
+        endif;
+      end;
+    endif;
     new_issue := req_pick = ENTRIES;
 
     -- Order at issue
@@ -251,6 +277,29 @@ do
         (age[j][data_pick] & write_at(j)) -> table[j].comp
       end "write data sent ahead of an older write's Comp";
     endif;
+
+    -- Age order of the picks
+    if req_pick < ENTRIES then
+      assert forall j : entry_t do
+        !(ready[j] & age[j][req_pick])
+      end "ready request passed by a younger one for REQ";
+    endif;
+    if new_issue then
+      assert forall j : entry_t do
+        !ready[j]
+      end "new request issued ahead of a ready older one";
+    endif;
+    if credit then
+      assert (exists i : 0..ENTRIES do ready[i] end) -> req_pick <= ENTRIES
+        "REQ credit left unused with a request ready";
+    endif;
+    if data_pick < ENTRIES then
+      assert forall j : entry_t do
+        !(data_ok[j] & age[j][data_pick])
+      end "write data passed by a younger write";
+    endif;
+    assert (exists e : entry_t do data_ok[e] end) -> data_pick < ENTRIES
+      "TXDAT idle with a write ready";
 
     -- Table updates from responses and data
     for e : entry_t do
@@ -291,6 +340,7 @@ do
           if live(j) then
             table[j].hazard[e] := false;
             table[j].older[e] := false;
+            table[j].age[e] := false;
           endif;
           age[e][j] := false;
           age[j][e] := false;
@@ -315,6 +365,7 @@ do
             x.hazard[j] := match[j];
             x.older[j] := writes[j];
           endif;
+          x.age[j] := live(j);
           age[j][slot] := live(j);
         end;
         if new_issue then
@@ -361,9 +412,14 @@ invariant "older-write mask matches program order"
     live(e) -> (table[e].older[j] = (age[j][e] & write_at(j)))
   end end;
 
+invariant "age row matches program order"
+  forall e : entry_t do forall j : entry_t do
+    live(e) -> (table[e].age[j] = age[j][e])
+  end end;
+
 invariant "no mask bit names a free entry"
   forall e : entry_t do forall j : entry_t do
-    live(e) -> ((table[e].hazard[j] | table[e].older[j]) -> live(j))
+    live(e) -> ((table[e].hazard[j] | table[e].older[j] | table[e].age[j]) -> live(j))
   end end;
 
 invariant "a free entry owes no response"

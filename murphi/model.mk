@@ -18,10 +18,10 @@ MODEL_CC  := cc -O2 -mcx16
 # MODEL_FAILURES has a rule switched off and must stop on an error, and every
 # other run must end with no error.
 MODEL_RUNS := messages messages_resets messages_no_cancel messages_one_home_no_cancel \
-              messages_resets_drop_writes pipe pipe_no_masking
+              messages_resets_drop_writes pipe pipe_no_masking pipe_lowest_first
 
 MODEL_FAILURES  := messages_no_cancel messages_one_home_no_cancel messages_resets_drop_writes \
-                   pipe_no_masking
+                   pipe_no_masking pipe_lowest_first
 
 messages_SOURCE                    := murphi/iob_messages.m
 messages_CONSTANTS                 :=
@@ -38,6 +38,8 @@ pipe_SOURCE                        := murphi/iob_tracker_pipe.m
 pipe_CONSTANTS                     :=
 pipe_no_masking_SOURCE             := murphi/iob_tracker_pipe.m
 pipe_no_masking_CONSTANTS          := RETIRE_MASKING=false
+pipe_lowest_first_SOURCE           := murphi/iob_tracker_pipe.m
+pipe_lowest_first_CONSTANTS        := OLDEST_FIRST=false
 
 # -----------------------------------------------------------------------------
 # ECO revision
@@ -75,7 +77,8 @@ eco1_messages_no_cancel_CONSTANTS  := REQUESTERS=1 REQUESTS=3 LINES=3 CANCEL_RUL
 
 $(ECO1_MODEL): murphi/iob_messages.m eco/eco1_model.patch
 	@mkdir -p $(dir $@)
-	patch -s -o - murphi/iob_messages.m eco/eco1_model.patch > $@
+	patch -s -r $@.rej -o $@.tmp murphi/iob_messages.m eco/eco1_model.patch
+	mv $@.tmp $@
 
 # -----------------------------------------------------------------------------
 # Generate, compile and run
@@ -107,7 +110,7 @@ $(MODEL_OUT)/%.check: $(MODEL_OUT)/%.c
 
 $(MODEL_OUT)/%.result: $(MODEL_OUT)/%.check
 	start=$$(date +%s); \
-	./$< > $(MODEL_OUT)/$*.log 2>&1; \
+	$(abspath $<) > $(MODEL_OUT)/$*.log 2>&1; \
 	status=$$?; \
 	seconds=$$(( $$(date +%s) - start )); \
 	states=$$(grep -o '[0-9]* states, [0-9]* rules fired' $(MODEL_OUT)/$*.log | tail -1); \
