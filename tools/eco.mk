@@ -171,5 +171,5 @@ endef
 
 $(foreach revision,$(ECO_REVISIONS),$(eval $(call eco_revision,$(revision))))
 
-# The hand-off covers the base and the revision with both ECOs
-handoff: handoff-eco
+# The hand-off covers the base and both ECO revisions
+handoff: handoff-eco1 handoff-eco
