@@ -72,7 +72,7 @@ signoff: final gds handoff eco1 eco
 	    $(MAKE) $$check REVISION=$$revision THREADS=$(THREADS) || status=1; \
 	  done; \
 	done; \
-	for revision in base eco; do \
+	for revision in base eco1 eco; do \
 	  $(MAKE) check-handoff REVISION=$$revision THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
