@@ -154,6 +154,8 @@ module iob_tracker
   logic         hazard_any;
   logic [5:0]   hazard_new_index;
   logic [E-1:0] nocomp;
+  logic [E-1:0] cancel_due;
+  logic [E-1:0] nocomp_late;
   logic         nocomp_any;
   logic         retry_any;
   logic         new_ready;
@@ -175,11 +177,16 @@ module iob_tracker
     end
   end
 
-  // A cancelled write has no Comp, even one that came with its DBID
-  assign hazard_any = |match;
-  assign nocomp     = live & write & (~comp | cancel);
-  assign nocomp_any = |nocomp;
-  assign retry_any  = |retried_write;
+  // A cancelled write has no Comp, even one that came with its DBID. A
+  // write due for a cancel counts as lacking its Comp already, because its
+  // cancel flag is set only after the pick and a younger read could
+  // otherwise go in the cycle between.
+  assign hazard_any  = |match;
+  assign nocomp      = live & write & (~comp | cancel);
+  assign cancel_due  = live & write & dbid_held & ~data_picked & older_retry_q;
+  assign nocomp_late = nocomp | cancel_due;
+  assign nocomp_any  = |nocomp_late;
+  assign retry_any   = |retried_write;
 
   always_comb begin
     hazard_new_index = '0;
@@ -629,16 +636,8 @@ module iob_tracker
   // Readiness terms
   // ---------------------------------------------------------------------------
 
-  // A write due for a cancel counts as lacking its Comp already, because its
-  // cancel flag is set only after the pick and a younger write or read could
-  // otherwise go in the cycle between.
-  logic [E-1:0] cancel_due;
-  logic [E-1:0] nocomp_late;
-
-  assign cancel_due  = live & write & dbid_held & ~data_picked & older_retry_q;
-  assign nocomp_late = nocomp | cancel_due;
-
-  // At allocation every live entry is older, so the vectors need no age row
+  // Waiting entries read the new request's terms one cycle later. At
+  // allocation every live entry is older, so the vectors need no age row.
   always_ff @(posedge clk) begin
     for (int i = 0; i < E; i++) begin
       if (alloc_onehot[i]) begin
@@ -833,5 +832,9 @@ module iob_tracker
 
   a_data_oldest : assert property (@(posedge clk) disable iff (!srst_n)
     reset_seen && data_pick |-> data_passes == '0);
+
+  // A fast read was chosen with no write lacking its Comp or due for a cancel
+  a_fast_read_after_writes : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen && fast_load && !fast_write_q |-> $past(!(|nocomp_late)));
 
 endmodule
