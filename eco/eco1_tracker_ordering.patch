@@ -1,6 +1,6 @@
-diff -ru a/rtl/iob_core_side.sv b/rtl/iob_core_side.sv
---- a/rtl/iob_core_side.sv	2026-12-20 11:25:23.833459289 +0000
-+++ b/rtl/iob_core_side.sv	2026-12-20 11:25:23.851271846 +0000
+diff -ruN a/rtl/iob_core_side.sv b/rtl/iob_core_side.sv
+--- a/rtl/iob_core_side.sv
++++ b/rtl/iob_core_side.sv
 @@ -77,8 +77,7 @@
    // delay stages make the delayed value change at least one cycle after the
    // edge that raises drain_req, so the held copy keeps the old value with a
@@ -19,9 +19,9 @@ diff -ru a/rtl/iob_core_side.sv b/rtl/iob_core_side.sv
      .drain_req        (drain_req),
      .drain_done       (drain_done),
      .xing_srst_n      (xing_srst_n),
-diff -ru a/rtl/iob_regs.sv b/rtl/iob_regs.sv
---- a/rtl/iob_regs.sv	2026-12-20 11:25:23.834748543 +0000
-+++ b/rtl/iob_regs.sv	2026-12-20 11:25:23.849045737 +0000
+diff -ruN a/rtl/iob_regs.sv b/rtl/iob_regs.sv
+--- a/rtl/iob_regs.sv
++++ b/rtl/iob_regs.sv
 @@ -86,15 +86,18 @@
  
    logic [31:0] control_merged;
@@ -57,9 +57,9 @@ diff -ru a/rtl/iob_regs.sv b/rtl/iob_regs.sv
    // ---------------------------------------------------------------------------
    // Windows
    // ---------------------------------------------------------------------------
-diff -ru a/rtl/iob_tracker.sv b/rtl/iob_tracker.sv
---- a/rtl/iob_tracker.sv	2026-12-20 11:25:23.835102296 +0000
-+++ b/rtl/iob_tracker.sv	2026-12-20 11:25:23.850683524 +0000
+diff -ruN a/rtl/iob_tracker.sv b/rtl/iob_tracker.sv
+--- a/rtl/iob_tracker.sv
++++ b/rtl/iob_tracker.sv
 @@ -17,6 +17,9 @@
    input  line_req_t          req_line,
    output logic               req_pop,
@@ -70,7 +70,7 @@ diff -ru a/rtl/iob_tracker.sv b/rtl/iob_tracker.sv
    // Drain and crossing reset
    input  logic               drain_req,
    output logic               drain_done,
-@@ -107,6 +110,11 @@
+@@ -108,6 +111,11 @@
    logic [E-1:0]       older_nocomp_q;
    logic [E-1:0]       older_retry_q;
  
@@ -82,7 +82,16 @@ diff -ru a/rtl/iob_tracker.sv b/rtl/iob_tracker.sv
    // ---------------------------------------------------------------------------
    // Allocation
    // ---------------------------------------------------------------------------
-@@ -390,8 +398,8 @@
+@@ -183,7 +191,7 @@
+   // otherwise go in the cycle between.
+   assign hazard_any  = |match;
+   assign nocomp      = live & write & (~comp | cancel);
+-  assign cancel_due  = live & write & dbid_held & ~data_picked & older_retry_q;
++  assign cancel_due  = live & write & dbid_held & ~data_picked & older_held;
+   assign nocomp_late = nocomp | cancel_due;
+   assign nocomp_any  = |nocomp_late;
+   assign retry_any   = |retried_write;
+@@ -408,8 +416,8 @@
  
    // A write waits for its same-line hazards, and after a cancel also for older retries
    assign first_ready = live & ~issued & ~hazard_valid
@@ -93,16 +102,16 @@ diff -ru a/rtl/iob_tracker.sv b/rtl/iob_tracker.sv
  
    assign late_request = (first_ready | granted) & ~fast_onehot & ~late_onehot_q;
  
-@@ -457,7 +465,7 @@
+@@ -473,7 +481,7 @@
    logic [E-1:0] send_vec;
  
    // Every older write must have its Comp, unless an older retry forces a cancel
 -  assign data_request = live & write & dbid_held & ~data_picked & (~older_nocomp_q | older_retry_q);
 +  assign data_request = live & write & dbid_held & ~data_picked & (~older_wait | older_held);
  
-   iob_tracker_pick #(
-     .WIDTH  (E),
-@@ -474,7 +482,7 @@
+   iob_tracker_oldest #(
+     .WIDTH (E)
+@@ -487,7 +495,7 @@
  
    assign data_pick        = data_any && txdat_credit;
    assign data_pick_index  = data_grant_index;
@@ -111,16 +120,7 @@ diff -ru a/rtl/iob_tracker.sv b/rtl/iob_tracker.sv
    assign pick_vec         = data_pick ? data_grant : '0;
  
    always_ff @(posedge clk) begin
-@@ -629,7 +637,7 @@
-   logic [E-1:0] cancel_due;
-   logic [E-1:0] nocomp_late;
- 
--  assign cancel_due  = live & write & dbid_held & ~data_picked & older_retry_q;
-+  assign cancel_due  = live & write & dbid_held & ~data_picked & older_held;
-   assign nocomp_late = nocomp | cancel_due;
- 
-   // At allocation every live entry is older, so the vectors need no age row
-@@ -660,9 +668,7 @@
+@@ -665,9 +673,7 @@
      logic [NODE_W-1:0]  home_q;
      logic [3:0]         pcrd_type_q;
  
@@ -131,7 +131,7 @@ diff -ru a/rtl/iob_tracker.sv b/rtl/iob_tracker.sv
  
      // The lowest free entry takes every request shown, which keeps the
      // enable off the allocation decision. A free entry's fields are unused,
-@@ -701,6 +707,13 @@
+@@ -706,6 +712,13 @@
        end
      end
  
@@ -145,9 +145,9 @@ diff -ru a/rtl/iob_tracker.sv b/rtl/iob_tracker.sv
      assign write[i]     = write_q;
      assign line_addr[i] = line_addr_q;
      assign tgt_id[i]    = tgt_id_q;
-diff -ru a/tb/iob_home_model.sv b/tb/iob_home_model.sv
---- a/tb/iob_home_model.sv	2026-12-20 11:25:23.836948223 +0000
-+++ b/tb/iob_home_model.sv	2026-12-20 11:25:23.853273013 +0000
+diff -ruN a/tb/iob_home_model.sv b/tb/iob_home_model.sv
+--- a/tb/iob_home_model.sv
++++ b/tb/iob_home_model.sv
 @@ -62,6 +62,8 @@
    bit          spread_types  = 0;
    int          foreign_held  = 0;
@@ -157,7 +157,7 @@ diff -ru a/tb/iob_home_model.sv b/tb/iob_home_model.sv
    logic [10:0] node_a        = 11'h2AA;
    logic [10:0] node_b        = 11'h555;
    logic [10:0] more_nodes [$];
-@@ -415,7 +417,7 @@
+@@ -436,7 +438,7 @@
          grant_after[key] = cycle + 32'(grant_hold);
        end
        waiting[key] = count_of(waiting, key) + 1;
@@ -166,7 +166,7 @@ diff -ru a/tb/iob_home_model.sv b/tb/iob_home_model.sv
      end
    endfunction
  
-@@ -904,7 +906,7 @@
+@@ -928,7 +930,7 @@
            req_lcrdv <= 1'b1;
            req_credits_out++;
          end
@@ -175,9 +175,9 @@ diff -ru a/tb/iob_home_model.sv b/tb/iob_home_model.sv
            txdat_lcrdv <= 1'b1;
            dat_credits_out++;
          end
-diff -ru a/tb/iob_ref_model.sv b/tb/iob_ref_model.sv
---- a/tb/iob_ref_model.sv	2026-12-20 11:25:23.837142897 +0000
-+++ b/tb/iob_ref_model.sv	2026-12-20 11:25:23.853340900 +0000
+diff -ruN a/tb/iob_ref_model.sv b/tb/iob_ref_model.sv
+--- a/tb/iob_ref_model.sv
++++ b/tb/iob_ref_model.sv
 @@ -48,6 +48,9 @@
      bit           comp_owed;
      bit           stale;
@@ -354,9 +354,9 @@ diff -ru a/tb/iob_ref_model.sv b/tb/iob_ref_model.sv
      entries[age].comp_owed = !entries[age].has_comp;
      entries[age].has_dbid  = 0;
      entries[age].has_comp  = 0;
-diff -ru a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
---- a/tb/tb_orcasta_iob.sv	2026-12-20 11:25:23.837298899 +0000
-+++ b/tb/tb_orcasta_iob.sv	2026-12-20 11:25:23.853104448 +0000
+diff -ruN a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
+--- a/tb/tb_orcasta_iob.sv
++++ b/tb/tb_orcasta_iob.sv
 @@ -565,6 +565,8 @@
      u_home.more_nodes.delete();
      u_home.foreign_held  = 0;
@@ -366,7 +366,7 @@ diff -ru a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
      u_home.retry_once.delete();
      u_home.late_comp.delete();
      u_host.ready_mode    = 0;
-@@ -2301,6 +2303,488 @@
+@@ -2784,6 +2786,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -855,7 +855,7 @@ diff -ru a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -2338,6 +2822,8 @@
+@@ -2829,6 +3313,8 @@
          run_pcie_reset();
          restore_models();
          run_pcie_reset_order();
@@ -864,7 +864,7 @@ diff -ru a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
        end
        "read_mps":          run_read_mps();
        "read_lines":        run_read_lines();
-@@ -2347,24 +2833,41 @@
+@@ -2838,24 +3324,41 @@
          restore_models();
          run_cancel_comp();
          restore_models();

@@ -1,8 +1,7 @@
-diff --git a/rtl/iob_attr_translate.sv b/rtl/iob_attr_translate.sv
-index e2365cf..c1f5a71 100644
+diff -ruN a/rtl/iob_attr_translate.sv b/rtl/iob_attr_translate.sv
 --- a/rtl/iob_attr_translate.sv
 +++ b/rtl/iob_attr_translate.sv
-@@ -9,6 +9,7 @@ module iob_attr_translate
+@@ -9,6 +9,7 @@
    input  logic [WINDOWS-1:0]              win_select,
    input  logic [47:12]                    page,
    input  logic                            ns,
@@ -10,7 +9,7 @@ index e2365cf..c1f5a71 100644
    input  logic [WINDOWS-1:0][47:12]       win_offset,
    input  logic [WINDOWS-1:0][NODE_W-1:0]  win_target,
  
-@@ -33,8 +34,17 @@ module iob_attr_translate
+@@ -33,8 +34,17 @@
    // Page translation, modulo 2^36
    assign chi_page = page + offset;
  
@@ -30,11 +29,10 @@ index e2365cf..c1f5a71 100644
    assign snp_attr = !ns;
  
  endmodule
-diff --git a/rtl/iob_pcie_side.sv b/rtl/iob_pcie_side.sv
-index e0aebd4..8cfdab4 100644
+diff -ruN a/rtl/iob_pcie_side.sv b/rtl/iob_pcie_side.sv
 --- a/rtl/iob_pcie_side.sv
 +++ b/rtl/iob_pcie_side.sv
-@@ -249,6 +249,7 @@ module iob_pcie_side
+@@ -247,6 +247,7 @@
      .win_select (s2_win_select),
      .page       (s2_page),
      .ns         (s2_ns),
@@ -42,11 +40,10 @@ index e0aebd4..8cfdab4 100644
      .win_offset (win_offset),
      .win_target (win_target),
      .chi_page   (s2_chi_page),
-diff --git a/rtl/iob_pkg.sv b/rtl/iob_pkg.sv
-index 888ac44..27a40f2 100644
+diff -ruN a/rtl/iob_pkg.sv b/rtl/iob_pkg.sv
 --- a/rtl/iob_pkg.sv
 +++ b/rtl/iob_pkg.sv
-@@ -102,8 +102,9 @@ package iob_pkg;
+@@ -102,8 +102,9 @@
    localparam logic [3:0] DAT_WRITEDATACANCEL   = 4'h7;
  
    // MemAttr is {Allocate, Cacheable, Device, EWA}
@@ -58,11 +55,10 @@ index 888ac44..27a40f2 100644
  
    // ---------------------------------------------------------------------------
    // CHI flits, first field at bit 0
-diff --git a/tb/iob_ref_model.sv b/tb/iob_ref_model.sv
-index a6726b7..e8201af 100644
+diff -ruN a/tb/iob_ref_model.sv b/tb/iob_ref_model.sv
 --- a/tb/iob_ref_model.sv
 +++ b/tb/iob_ref_model.sv
-@@ -94,6 +94,9 @@ package iob_ref_model;
+@@ -105,6 +105,9 @@
    entry_t       entries [int unsigned];
    int unsigned  txn_age [int];
  
@@ -72,7 +68,7 @@ index a6726b7..e8201af 100644
    // Older writes that a cancelled write waits for, by the cancelled write's age
    typedef int unsigned age_list_t [$];
    age_list_t    cancel_waits [int unsigned];
-@@ -647,6 +650,7 @@ package iob_ref_model;
+@@ -695,6 +698,7 @@
        dw_addr = {32'h0, hdr[95:66], 2'b00};
      end
      request_count++;
@@ -80,7 +76,7 @@ index a6726b7..e8201af 100644
      if (verbose) begin
        $display("[%0.3f ns] request %0d hdr %h", $realtime, request_count, hdr);
      end
-@@ -788,6 +792,13 @@ package iob_ref_model;
+@@ -844,6 +848,13 @@
      return 1;
    endfunction
  
@@ -94,7 +90,7 @@ index a6726b7..e8201af 100644
    function automatic void check_req_fields(chi_req_flit_t flit, entry_t entry);
      chi_req_flit_t rest;
      logic [6:0]    opcode;
-@@ -805,10 +816,9 @@ package iob_ref_model;
+@@ -861,10 +872,9 @@
      if (!entry.stale && flit.src_id != node_id()) begin
        fail($sformatf("REQ TxnID %0d SrcID %h, expected %h", flit.txn_id, flit.src_id, node_id()));
      end
@@ -108,7 +104,7 @@ index a6726b7..e8201af 100644
      end
      rest               = flit;
      rest.opcode        = '0;
-@@ -906,12 +916,15 @@ package iob_ref_model;
+@@ -963,12 +973,15 @@
        return;
      end
  
@@ -127,11 +123,10 @@ index a6726b7..e8201af 100644
            found = age;
            have  = 1;
            break;
-diff --git a/tb/iob_tlp_source.sv b/tb/iob_tlp_source.sv
-index 342daaa..f434a76 100644
+diff -ruN a/tb/iob_tlp_source.sv b/tb/iob_tlp_source.sv
 --- a/tb/iob_tlp_source.sv
 +++ b/tb/iob_tlp_source.sv
-@@ -171,9 +171,9 @@ package iob_tlp_source_pkg;
+@@ -171,9 +171,9 @@
        end
      endfunction
  
@@ -143,11 +138,10 @@ index 342daaa..f434a76 100644
                            take_tag()), none);
      endfunction
  
-diff --git a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
-index 2e0334b..1609f17 100644
+diff -ruN a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
 --- a/tb/tb_orcasta_iob.sv
 +++ b/tb/tb_orcasta_iob.sv
-@@ -675,6 +675,7 @@ module tb_orcasta_iob;
+@@ -685,6 +685,7 @@
      attr.ro  = $urandom_range(1, 0);
      attr.ido = $urandom_range(1, 0);
      attr.tc  = 3'($urandom_range(7, 0));
@@ -155,7 +149,7 @@ index 2e0334b..1609f17 100644
      u_host.source.byte_access(write, addr, count, attr);
    endtask
  
-@@ -1417,6 +1418,7 @@ module tb_orcasta_iob;
+@@ -1541,6 +1542,7 @@
      logic [63:0] last;
      logic [47:0] chi;
      int          mps [7];
@@ -163,7 +157,7 @@ index 2e0334b..1609f17 100644
  
      // Reset values and the fixed registers
      for (int offset = 0; offset < 'h20; offset += 4) begin
-@@ -1466,6 +1468,28 @@ module tb_orcasta_iob;
+@@ -1590,6 +1592,28 @@
      end
      wait_quiet();
  
