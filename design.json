@@ -83,13 +83,13 @@
       "+test=workload",
       "+test=core_reset",
       "+test=pcie_reset",
-      "+test=reverse",
+      "+test=reverse,errors",
       "+test=retry",
-      "+test=errors",
       "+test=phases",
       "+test=same_line",
       "+test=backpressure",
       "+test=config",
+      "+test=order",
       "+test=random +seed=1",
       "+test=random +seed=2"
     ]

@@ -166,3 +166,11 @@ fails = "bench:run/test=backpressure"
 [[fault]]
 patch = "tests/cases/fault_early_grants.patch"
 fails = "bench:run/test=retry"
+
+[[fault]]
+patch = "tests/cases/fault_lowest_first_picks.patch"
+fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/cases/fault_rotating_picks.patch"
+fails = "bench:run/test=order"
