@@ -983,6 +983,62 @@ With RO_ENABLE clear, every write line follows section 6.2, and the bridge
 behaves exactly as the base revision.
 
 
+6.9 Issue order
+---------------
+
+A line request is ready for its REQ while the rules of sections 6.1, 6.2, 6.5
+and 6.6 allow its REQ flit and it has no REQ outstanding. Ready requests take
+REQ L-credits in age order, and a ready request is never passed by a younger
+request. It therefore waits only for the REQ flits of older requests, each
+sent once and once more after each RetryAck, and for L-credits. The same holds
+for write data: among write lines that may send their data (sections 6.2 and
+6.6), TXDAT flits leave in age order.
+
+Age is the order in which line requests leave the request FIFO. This is the
+order of acceptance of section 6, except that the lines of a posted TLP that
+passes a waiting non-posted TLP (section 6.4) are older than that TLP's lines.
+Tracker entries are taken lowest first, so a TxnID says nothing about age.
+
+At the pins, a request counts as ready from the first cycle in which its own
+flit could be on the pins if it had the channel and an L-credit to itself.
+From that cycle on, no flit of a younger request on the same channel is on the
+pins until the older request's own has been. A flit on the pins before that
+cycle was chosen before the older request was ready. The first cycle is
+counted from the flit that the request waited for, as listed below.
+
+========================================== ============================== ==================
+Request and its last condition             Flit it waited for             First cycle of
+                                                                          its own flit
+========================================== ============================== ==================
+Read behind older writes, REQ              Last older Comp or             5 cycles later
+                                           CompDBIDResp
+Line behind a same-line write, REQ         That write's Comp and its      5 cycles after the
+                                           data flit                      Comp or 3 after
+                                                                          the data flit,
+                                                                          whichever is later
+Resend, REQ                                PCrdGrant                      4 cycles later
+Resend with a held grant, REQ              RetryAck                       4 cycles later
+Any request, REQ L-credits exhausted       REQ L-credit                   4 cycles later
+Write data                                 Own DBIDResp or CompDBIDResp   5 cycles later
+Write data behind older writes             Last older Comp                6 cycles later
+========================================== ============================== ==================
+
+A request that waits for nothing is ready from its allocation. It takes the
+REQ flit register in the next cycle unless an older request waits for its REQ,
+or was allocated ready in the cycle before, and then waits for them in age
+order. The lines of one TLP are allocated in address order, so they issue in
+address order whenever the rules let them be ready together, whatever entries
+they take.
+
+The wait of a ready request R is bounded. If n REQ flits of older requests are
+still to be sent when R becomes ready, R's REQ flit is on the pins at the
+latest 4 cycles after the (n + 1)-th REQ L-credit that arrives from then on,
+or earlier where credits are held. There are at most TRACKER_ENTRIES - 1 older
+requests, each with one first issue and one resend for each RetryAck. With
+REQ L-credits returned one every 8 cycles and no older request waiting, R's
+REQ flit follows the first credit after it became ready by 4 cycles, whatever
+younger requests arrive meanwhile.
+
 7. Resets
 =========
 
