@@ -1411,3 +1411,62 @@ along the longer west edge and the CHI pins along the east edge, the macro
 grid's straps cover every macro, and the M9 supply pins follow the core
 grid. The layout record of the new outline gives its figures beside those of
 release 1.0.
+
+10.2 Oldest-first REQ and TXDAT picks
+-------------------------------------
+
+Release 2.0 changes the base RTL after freeze, for the reason recorded in the
+design review, section 5. The late REQ pick (``u_late_pick``) and the TXDAT
+pick (``u_data_pick``) granted the lowest index, because their rotation
+registers loaded the bits below the grant, and the free-entry pick takes the
+lowest free entry, so a ready read in a high entry could wait without bound
+behind refilled low entries. A rotating pick was not taken: a pick that is not
+followed by a load still moves the rotation, and rotation by index issues the
+lines of one TLP out of address order.
+
+Both picks are now ``iob_tracker_oldest``. Row i grants entry i when it
+requests and no entry marked older in row i of the age matrix requests, the
+same term that ``grant_oldest`` uses for PCrdGrant. The picks hold no state,
+so an entry picked in a cycle whose load fails is picked again at the next
+credit. Each pick is 35 rows of a 34-input AND-OR with the index and type
+selects behind it as before, and the two rotation registers (70 flip-flops)
+and their prefix trees are gone. The free-entry pick and the grant lookup keep
+the lowest-first ``iob_tracker_pick``, now without a rotation option.
+
+The fast path loads the REQ flit register in the cycle after allocation. It is
+now taken only when no entry waits for its REQ in the allocation cycle. An
+entry waits when it is ready or granted and not loaded in that cycle, or when
+it was allocated ready in the cycle before, since its hazard flag clears only
+at the next edge. Every live entry is older than the new one, so the fast path
+never passes a ready request. A late pick in the allocation cycle implies a
+waiting entry, so the fast load no longer tests the late load. Without
+contention nothing waits, and the read latency stays at the 8 cycles of
+section 1.3.
+
+The figures before and after the change are listed below. Synthesis and
+layout ran in the same flow on the frozen outline of section 10.1. The
+slacks are the sign-off's timing, of runs R16 and R17 for release 1.1 and of
+runs R22 and R23 for release 2.0.
+
+=================================== ============== ==============
+Figure                              Release 1.1    Release 2.0
+=================================== ============== ==============
+Synthesized cells                   58,787         59,264
+Registers                           19,617         19,548
+Synthesized area                    14,061.6 um2   14,158.5 um2
+Utilization at the floorplan        48.01%         48.34%
+Routed cells, without fill and taps 80,650         80,207
+Hold buffers                        14,541         13,575
+Setup, func, SS, base               +104.9 ps      +89.3 ps
+Worst base path into the late pick  +129.4 ps      +95.5 ps
+Setup, func, SS, ECO 1              +54.9 ps       +33.1 ps
+Hold, FF, ECO 1                     +5.7 ps        +6.9 ps
+=================================== ============== ==============
+
+The worst path of the ECO revisions still runs through the late pick, from an
+entry's ``relaxed_q`` through its readiness and the oldest-first pick to
+``late_resend``, and meets the clock with 33 ps to spare, so no pick was
+pipelined. The base's worst clk_core path is now the grant lookup into the
+holding flags (+89.3 ps), which the change did not touch. A pipelined pick
+would add a cycle between readiness and load and would need state of its own
+again.
