@@ -1451,7 +1451,7 @@ runs R22 and R23 for release 2.0.
 =================================== ============== ==============
 Figure                              Release 1.1    Release 2.0
 =================================== ============== ==============
-Synthesized cells                   58,787         59,264
+Synthesized cells, without macros   58,769         59,246
 Registers                           19,617         19,548
 Synthesized area                    14,061.6 um2   14,158.5 um2
 Utilization at the floorplan        48.01%         48.34%
