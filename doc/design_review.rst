@@ -616,3 +616,92 @@ alone follows every *ECO revision* text of sections 5 to 8.
        gain phase of ``same_line``, which fails below it.
      - ``same_line``.
      - Pass, 955.
+
+5. Review of the pick change
+============================
+
+The first plan for the tracker's picks after release 1.1 was a rotating pick,
+made as an ECO on the revision with both ECOs. It was reviewed once against
+the requirements, the plan and the RTL as built, for faults in ordinary
+operation, at limits and mode changes, and against the budgets. The findings
+below changed the plan to oldest-first picks in the base RTL (specification,
+section 10.2; interface specification, section 6.9), which release 2.0
+carries in every revision. Bench runs are those of the base's testbench, and
+the ECO revisions' testbenches contain the same cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 24 24 22 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-47
+     - Major
+     - REQ L-credits return one every 8 cycles, and a new single-line write
+       arrives every 8 cycles in a cycle without a credit, while an older
+       read H waits. At each credit the rotating late pick wraps to the new
+       write, then in the next cycle picks H on a credit that the write has
+       already used, so H's load fails and the rotation has passed H. H
+       never issues. Release 1.1 starves H the same way whenever the writes
+       take lower entries than H.
+     - Oldest-first picks by the age matrix. A pick without a load leaves no
+       state, so H, older than every new write, is picked again at the next
+       credit. The fast path is taken only when no older request waits, so
+       no ready request is passed by a younger one on either path.
+     - The ``order`` run: a read held in entry 21 while new writes
+       refill low entries, with one REQ L-credit every 8 cycles and the
+       writes arriving between credits, then in their credits' cycles
+       (fast path), each with its bound. The reference model's age-order
+       check at every REQ and TXDAT flit of every run. Assertions
+       ``a_late_oldest`` and ``a_fast_alone``. Fault cases
+       ``fault_lowest_first_picks`` and ``fault_rotating_picks``. Model run
+       ``pipe_lowest_first``.
+     - Pass: the read's REQ 8 cycles after its Comp in both cases,
+       against a bound of 8. The tracker of release 1.1 fails (the read
+       waits 161 and 120 cycles), and the order run fails on both faults.
+       The model run fails as it must.
+   * - DR-48
+     - Major
+     - Entry 2 was the last late pick. A posted write takes entry 0 and
+       holds its Comp, and a 4-line read takes entries 1 to 4. When the Comp
+       arrives, the rotation issues the read's lines 2, 3, 0 and 1, against
+       the rule that the lines of one TLP issue in address order. Lines of a
+       write issued out of order take home buffers first, so with a
+       two-buffer home the oldest line is retried and the younger ones send
+       WriteDataCancel.
+     - Oldest-first picks. The lines of one TLP are allocated in address
+       order, so they issue in address order wherever the rules leave them
+       ready together, whatever entries they take.
+     - The ``order`` run: the REQ flits of a 4-line read and the TXDAT
+       flits of a 4-line write in address order, at four read latencies,
+       while entries retire during the TLP's allocation so that its lines
+       take entries such as 11, 12, 0 and 1. The write rate into a
+       two-buffer home with one REQ L-credit every 4 cycles.
+     - Pass. The tracker of release 1.1 fails both orders. The
+       two-buffer home takes 31 lines per 1,000 cycles (59 with the
+       release 1.1 tracker); retries and cancels bound both, and the
+       figure has no limit.
+   * - DR-49
+     - Major
+     - ECOs 1 and 2 use 260 of the 400 cells allowed after netlist freeze. A
+       third ECO started from their database would count only its own cells,
+       so the released revision could carry more than 400.
+     - The change is made in the base RTL, not as an ECO, and ECO 1 and
+       ECO 2 land again on the new routed base within their 400.
+     - The ECO revisions' ``eco_cells`` goal, at most 400 over both, in the
+       release run.
+     - Pass: ECO 1 adds 219 cells and resizes 25, ECO 2 adds 44, none
+       moved, 288 of 400 over both (runs R23, R24, R26 and R27).
+   * - DR-50
+     - Major
+     - A fix applied only to the revision with both ECOs leaves the base and
+       ECO 1, which ship if either approval is refused, with the unbounded
+       wait.
+     - Fixed in the base, so every revision carries it.
+     - The bench and its new cases in the release run of each revision.
+     - Pass: every bench run, the order run included, passes on the
+       base, ECO 1 and both ECOs in the release run (R25 to R27).

@@ -198,15 +198,19 @@ outline, 133.596 um by 212.760 um (28,424 um2).
 The pins are placed by interface as listed below. Positions on the west and
 east edges are measured from the south edge of the die, and those on the
 north and south edges from its west edge. The figures are read from the
-final layout of release 1.1; the ECO revisions keep every pin in place.
+final layout of release 2.0; the ECO revisions keep every pin in place. The
+pin placer orders the bus pins within their ranges by the placement, so a
+bus pin's own position changes from release to release and must be taken
+from the release's LEF abstract. The ranges moved by up to 1.1 um from
+release 1.1.
 
 ================================================== ========== ====================================
 Ports                                              Edge       Position
 ================================================== ========== ====================================
-``pcie_rx_*``                                      West       y = 111.8 to 216.8 um
-``pcie_cpl_*``                                     West       y = 2.2 to 103.3 um
+``pcie_rx_*``                                      West       y = 111.8 to 216.7 um
+``pcie_cpl_*``                                     West       y = 2.2 to 104.4 um
 ``clk_pcie``, ``rst_pcie_n``                       West       y = 109.740 and 108.732 um
-``chi_txdat_*``                                    East       y = 125.6 to 199.0 um
+``chi_txdat_*``                                    East       y = 125.6 to 199.1 um
 ``chi_req_*``, ``chi_rxrsp_*``, ``chi_link_*``     East       y = 94.0 to 125.5 um
 ``clk_core``, ``rst_core_n``                       East       y = 109.740 and 108.732 um
 ``chi_rxdat_*``                                    East       y = 2.0 to 93.9 um
@@ -293,15 +297,18 @@ block's M9 supply pins adds to it and must be budgeted at the chip level.
 =================
 
 Each revision is handed off as the views listed below, built by ``make
-handoff`` into ``build/handoff/base`` for the base revision and
-``build/handoff/eco`` for the revision with both ECOs. ``make check-handoff``
-(with ``REVISION=eco`` for the ECO revision) holds each set to itself and to
-its routed layout: pins and directions against the netlist's ports, the
+handoff`` into ``build/handoff/base`` for the base revision,
+``build/handoff/eco1`` for ECO 1 alone and ``build/handoff/eco`` for the
+revision with both ECOs. ``make check-handoff`` (with ``REVISION=eco1`` or
+``REVISION=eco`` for an ECO revision) holds each set to itself and to its
+routed layout: pins and directions against the netlist's ports, the
 abstract's size against the die, both timing views against the ports, the
 fast view's clock-to-output below the slow one's, both modes' clocks in the
-SDC files, and the GDS's top cell and size. The two revisions have the same
-outline, pins, power grid and clock tree, so a chip that integrates the base
-can take the ECO revision's views in its place.
+SDC files, and the GDS's top cell and size. The three revisions have the
+same outline, pins, power grid and clock tree, so a chip that integrates the
+base can take either ECO revision's views in its place. Each timing view is
+written in a session of its own with one corner loaded, because with both
+loaded the fast view takes the slow clock-to-output.
 
 =============== ==============================================================
 View            Content
@@ -314,9 +321,9 @@ SPEF            Extracted parasitics of the routed block
 SDC             Constraints of the ``func`` and ``shift`` modes
 =============== ==============================================================
 
-The views of release 1.1 are those that its release run (runs R19 to R21)
-built from a fresh clone and checked; the LEF abstract is 137.808 um by
-219.510 um.
+The views of release 2.0 are those that its release run (runs R25 to R27)
+built from a fresh clone and checked for the base, ECO 1 and both ECOs; the
+LEF abstract is 137.808 um by 219.510 um.
 
 The macro timing inside the Liberty views rests on typical-only macro models
 derated by 10%, so those figures are estimates.

@@ -32,6 +32,12 @@ R18   3b70411  record, ECO 1+2     +54.9     0          +5.7    0         0     
 R19   1dff63f  release, base       +104.9    0          +6.1    0         0      59.2%   r16_r21_release11.rst
 R20   1dff63f  release, ECO 1      +54.9     0          +5.7    0         0      59.3%   r16_r21_release11.rst
 R21   1dff63f  release, ECO 1+2    +54.9     0          +5.7    0         0      59.3%   r16_r21_release11.rst
+R22   77f1910  record, base        +89.3     0          +6.9    0         0      59.4%   r22_r27_release20.rst
+R23   77f1910  record, ECO 1       +33.1     0          +6.9    0         0      59.5%   r22_r27_release20.rst
+R24   77f1910  record, ECO 1+2     +33.1     0          +7.0    0         0      59.5%   r22_r27_release20.rst
+R25   b5661df  release, base       +89.3     0          +6.9    0         0      59.4%   r22_r27_release20.rst
+R26   b5661df  release, ECO 1      +33.1     0          +6.9    0         0      59.5%   r22_r27_release20.rst
+R27   b5661df  release, ECO 1+2    +33.1     0          +7.0    0         0      59.5%   r22_r27_release20.rst
 ====  =======  ==================  ========  =========  ======  ========  =====  ======  ===================================
 
 R01's slack is the synthesis estimate with ideal clocks and wires by
@@ -61,8 +67,8 @@ after a net was tied to a constant, the RO_ENABLE register's next state
 twice, and the parasitics of 23 and 38 nets whose new registers had bare
 brackets in their names). Their causes are in the R10 and R11 record.
 
-R12   to       release, stopped    +53.3     0          +6.3    0         0      63.2%   r12_r15_release.rst
-the revision with both ECOs passed, and the ECO 1 sign-off was killed when
+R12 was the first release run from a clean checkout (commit 4dfcf01). The
+sign-offs of the base and of the revision with both ECOs passed, and the ECO 1 sign-off was killed when
 two sign-offs side by side ran out of memory. The target then signed off
 the revisions one after another, and R13 to R15 form the release run. R12's
 slack and area are those of its base.
@@ -72,3 +78,13 @@ R16 to R21 follow the outline derived again for the released netlist
 the recorded figures, with ``--record``, on the layouts of commit 3b70411;
 R19 to R21 are the release run, ``make signoff`` with ``--release`` in a
 fresh clone of commit 1dff63f, which rebuilt the same layouts.
+
+R22 to R27 follow the oldest-first REQ and TXDAT picks of release 2.0
+(specification, section 10.2) and the fast-path hold behind a write due for
+a cancel, on the same outline. R22 to R24 are runs of the checks that give
+the recorded figures, bench and synthesis included, with ``--record``, on
+the layouts of commit 77f1910; the base's routing check was killed for
+memory in R22 and passed when run again alone. R25 to R27 are the release
+run, ``make signoff`` with ``--release`` in a fresh clone of commit
+b5661df, which rebuilt the same layouts. Global route leaves one gcell edge
+over capacity by one track, with no edge short of tracks, as in R16.
