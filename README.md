@@ -30,7 +30,7 @@ made here and are not part of a received copy.
 |---|---|---|---|
 | 1.0 | d7d9cb4 | R13 to R15 (release run on 3990ab9) | floorplan utilization 51.14% of the outline of RTL freeze, against the floorplan check's 50% |
 | 1.1 | 2807541 | R19 to R21 (release run on 1dff63f), with the record of R16 to R18 | nothing |
-| 2.0 | the commit tagged `v2.0`, which records the run of b5661df | R25 to R27 (release run on b5661df), with the record of R22 to R24 | nothing |
+| 2.0 | b710482 | R25 to R27 (release run on b5661df), with the record of R22 to R24 | nothing |
 
 Release 2.0 makes the tracker's REQ and TXDAT picks oldest first, so that
 a ready request is never passed by a younger one (interface specification,
@@ -149,11 +149,18 @@ are held to a derived bound and the known weaknesses:
     of earlier releases is gone with the rotation.
   - An extra draw with `--seed 2` (not the sign-off's) caught its two
     mutants in the new picks but left 9 survivors elsewhere, below the
-    control bar: a COMPLETER_ID byte merge bit, the PCIe link control's
-    lost-traffic and quiet-cycle terms, a settings delay bit, the fill
-    pointer's reset value and error-flag enable, a free-pointer select bit,
-    a poisoned-count carry bit and the split engine's end-of-packet reset.
-    No better test has been written for them yet.
+    control bar. Bench checks added after release 2.0 catch five of them
+    (the COMPLETER_ID byte merge, a NODE_ID settings bit, the fill pointer's
+    error-flag enable, bit 13 of the poisoned-write count and the PCIe link
+    control's lost-traffic term, by a second core reset during the first
+    one's wait). That draw then passes with 28 of 30 and 18 of 20, and the
+    sign-off's own draw is unchanged. Four survive, each argued from the RTL
+    to change no port, not proved: the fill pointer's reset value (cleared
+    before the PCIe side can read it), a free-pointer select bit (matters
+    only with 62 or more write slots in use, and at most 53 were seen), the
+    link control's quiet-cycle count (never reaches a wrap) and the split
+    engine's end-of-packet flag on a lost cut (rewritten before it is read
+    again). These bench checks were not part of the release run.
 - Review findings and the runs that cover them are in `doc/design_review.rst`.
 
 ## Building
