@@ -9,6 +9,7 @@
     "rtl/iob_chi_txdat.sv",
     "rtl/iob_chi_txreq.sv",
     "rtl/iob_clock_gate.sv",
+    "rtl/iob_macro_clock_gate.sv",
     "rtl/iob_core_counter.sv",
     "rtl/iob_core_side.sv",
     "rtl/iob_cpl_buffer.sv",

@@ -75,7 +75,8 @@ module iob_chi_txdat
     .rclk     (clk),
     .ren      (pick && !pick_cancel),
     .raddr    (pick_index),
-    .rdata    (stored_word)
+    .rdata    (stored_word),
+    .test_enable (cg_test)
   );
 
   assign stored_fields = stored_word;
@@ -208,5 +209,29 @@ module iob_chi_txdat
       wslot_free_idx <= s2_wslot;
     end
   end
+
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // The register files' read clocks are gated by their read enables, so read data
+  // is fresh only in the cycle after that enable. A consumer that read it in
+  // any other cycle would see the line of an earlier read.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !srst_n || reset_seen;
+  end
+
+  // The payload word gives the write buffer address and the byte range of a
+  // line that is sent; a cancelled line reads neither.
+  a_payload_fresh : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen && s1_valid && !s1_cancel |-> $past(pick && !pick_cancel));
+
+  // The data flit register takes the write buffer's line only for a line
+  // that is sent.
+  a_wbuf_fresh : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen && s2_valid && !s2_cancel |-> $past(wbuf_ren));
 
 endmodule

@@ -66,7 +66,8 @@ module iob_chi_txreq
     .rclk     (clk),
     .ren      (late_ren),
     .raddr    (late_raddr),
-    .rdata    (stored_word)
+    .rdata    (stored_word),
+    .test_enable (cg_test)
   );
 
   assign stored_fields = stored_word;
@@ -140,5 +141,22 @@ module iob_chi_txreq
       flitv <= load;
     end
   end
+
+
+  // ---------------------------------------------------------------------------
+  // Checks
+  // ---------------------------------------------------------------------------
+
+  // The register file's read clock is gated by its read enable, so read data
+  // is fresh only in the cycle after that enable. A consumer that read it in
+  // any other cycle would see the line of an earlier read.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !srst_n || reset_seen;
+  end
+
+  a_payload_fresh : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen && late_load |-> $past(late_ren));
 
 endmodule

@@ -16,7 +16,10 @@ module iob_cpl_buffer
   input  logic               rclk,
   input  logic               ren,
   input  logic [CSLOT_W-1:0] raddr,
-  output logic [511:0]       rdata
+  output logic [511:0]       rdata,
+
+  // Test: register-file clock gates open
+  input  logic               test_enable
 );
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -31,7 +34,8 @@ module iob_cpl_buffer
       .rclk     (rclk),
       .ren      (ren),
       .raddr    (raddr),
-      .rdata    (rdata[lane*64 +: 64])
+      .rdata    (rdata[lane*64 +: 64]),
+      .test_enable (test_enable)
     );
 
   end

@@ -653,6 +653,18 @@ module iob_pcie_side
     .cpl_data         (cpl_data)
   );
 
+  // The completion buffer's read clock is gated by its read enable, so a
+  // line read from it is fresh only in the cycle after that enable, the
+  // cycle in which the output stage pushes it as a beat.
+  logic reset_seen;
+
+  always_ff @(posedge clk) begin
+    reset_seen <= !srst_n || reset_seen;
+  end
+
+  a_cbuf_fresh : assert property (@(posedge clk) disable iff (!srst_n)
+    reset_seen && beat_valid && beat_from_buffer |-> $past(cbuf_ren));
+
   // ---------------------------------------------------------------------------
   // Core-side loss
   // ---------------------------------------------------------------------------

@@ -17,7 +17,10 @@ module iob_write_buffer
   input  logic               rclk,
   input  logic               ren,
   input  logic [WSLOT_W-1:0] raddr,
-  output logic [511:0]       rdata
+  output logic [511:0]       rdata,
+
+  // Test: register-file clock gates open
+  input  logic               test_enable
 );
 
   for (genvar lane = 0; lane < 8; lane++) begin : g_lane
@@ -36,7 +39,8 @@ module iob_write_buffer
       .rclk     (rclk),
       .ren      (ren),
       .raddr    (raddr),
-      .rdata    (rdata[lane*64 +: 64])
+      .rdata    (rdata[lane*64 +: 64]),
+      .test_enable (test_enable)
     );
 
   end

@@ -177,7 +177,8 @@ module orcasta_iob
     .rclk   (clk_core),
     .ren    (wbuf_ren),
     .raddr  (wbuf_raddr),
-    .rdata  (wbuf_rdata)
+    .rdata  (wbuf_rdata),
+    .test_enable (cg_test)
   );
 
   // ---------------------------------------------------------------------------
@@ -201,7 +202,8 @@ module orcasta_iob
     .rclk   (clk_pcie),
     .ren    (cbuf_ren),
     .raddr  (cbuf_raddr),
-    .rdata  (cbuf_rdata)
+    .rdata  (cbuf_rdata),
+    .test_enable (cg_test)
   );
 
   // ---------------------------------------------------------------------------
