@@ -30,10 +30,12 @@ gds: $(LAYOUT)/final.gds
 # Timing is reported, not checked, since sign-off judges it. A stage whose
 # end checks fail keeps its database and DEF as NAME.failed.odb and .def
 # for a look, and make does not go on from it.
-checks_cts     := placement power_grid clocked
-checks_grouted := placement power_grid
-checks_routed  := placement power_grid routed route_violations antennas
-checks_final   := placement power_grid routed route_violations antennas clocked
+checks_tree       := placement power_grid clocked
+checks_restitched := placement power_grid clocked
+checks_cts        := placement power_grid clocked
+checks_grouted    := placement power_grid
+checks_routed     := placement power_grid routed route_violations antennas
+checks_final      := placement power_grid routed route_violations antennas clocked
 
 # The FF views of the RVT XOR and XNOR cells add a non-unate arc group that
 # the SS views lack. The timer keeps the groups of the first view read, which
@@ -58,11 +60,17 @@ define route_stage
 	  > $(LAYOUT)/$(1).log 2>&1 \
 	  || { tail -n 40 $(LAYOUT)/$(1).log; mv -f $@ $(LAYOUT)/$(1).failed.odb 2>/dev/null; \
 	       mv -f $(LAYOUT)/$(1).def $(LAYOUT)/$(1).failed.def 2>/dev/null; exit 1; }
-	@grep -E '^(cts|groute|route|finish): |^The run ends' $(LAYOUT)/$(1).log || true
+	@grep -E '^(cts|scan_restitch|groute|route|finish): |^The run ends' $(LAYOUT)/$(1).log || true
 	@date '+$(1) ended %F %T'
 endef
 
-$(LAYOUT)/cts.odb: flow/cts.tcl flow/settings.tcl $(LAYOUT)/placed.odb
+$(LAYOUT)/tree.odb: flow/cts.tcl flow/corners.tcl flow/settings.tcl $(LAYOUT)/placed.odb
+	$(call route_stage,tree)
+
+$(LAYOUT)/restitched.odb: flow/scan_restitch.tcl flow/settings.tcl $(LAYOUT)/tree.odb
+	$(call route_stage,restitched)
+
+$(LAYOUT)/cts.odb: flow/cts_repair.tcl flow/corners.tcl flow/settings.tcl $(LAYOUT)/restitched.odb
 	$(call route_stage,cts)
 
 $(LAYOUT)/grouted.odb: flow/route.tcl flow/settings.tcl $(LAYOUT)/cts.odb
