@@ -85,9 +85,10 @@ check-xprop-bad: $(CHECKS_DIR)/asap7_cells.v $(RTL_FILES) $(XCHECK_TB) $(XCHECK_
 # Scan shift simulation
 # -----------------------------------------------------------------------------
 
-# An ECO revision has no placement stage of its own, so its chains are traced
-# in the final netlist.
-SCAN_NETLIST := $(if $(filter-out base,$(REVISION)),$(REV_DIR)/layout/final.v,$(BUILD)/$(DESIGN)/layout/placed.v)
+# Every revision's chains are traced in its final netlist, as handed off,
+# because the base's chains are stitched again after the clock tree. CI stops
+# at placement and sets SCAN_STAGE=placed, which only the base has.
+SCAN_NETLIST := $(REV_DIR)/layout/$(if $(filter base,$(REVISION)),$(SCAN_STAGE),final).v
 SCAN_TB      := tests/cases/scan_tb.sv
 
 # scan_shift(folder, netlist, chains folder): the run and its log, with a
@@ -134,6 +135,17 @@ check-scan-bad: $(CHECKS_DIR)/asap7_cells.v $(SCAN_NETLIST) $(SCAN_TB) scripts/s
 	else \
 	  echo "check-scan-bad: FAIL the swapped chains are not refused"; exit 1; \
 	fi
+
+# Chain table of the integration notes, from the base's last scan trace
+SCAN_TRACE := $(BUILD)/$(DESIGN)/checks/scan/chains.txt
+
+.PHONY: scan-table
+scan-table: scripts/chain_table.py
+	@test -s $(SCAN_TRACE) || { echo "scan-table: FAIL no trace in $(SCAN_TRACE), run make check-scan"; exit 1; }
+	@mkdir -p doc/generated
+	$(PYTHON) scripts/chain_table.py $(SCAN_TRACE) $(BUILD)/$(DESIGN)/layout/final.v \
+	  > doc/generated/scan_chains.rst.tmp || { rm -f doc/generated/scan_chains.rst.tmp; exit 1; }
+	mv doc/generated/scan_chains.rst.tmp doc/generated/scan_chains.rst
 
 # -----------------------------------------------------------------------------
 # Link handshake simulation

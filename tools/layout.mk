@@ -101,12 +101,21 @@ early: $(LAYOUT)/placed.def
 # in place of a placed one.
 CHECK_PLACED_DEF := $(if $(filter-out base,$(REVISION)),$(REV_DIR)/layout/final.def,$(LAYOUT)/placed.def)
 
+# The scan items read the final layout of every revision, because the base's
+# chains are stitched again after the clock tree. CI stops at placement and
+# sets SCAN_STAGE=placed for the base.
+SCAN_STAGE ?= final
+ifeq ($(filter $(SCAN_STAGE),placed final),)
+$(error SCAN_STAGE is placed or final, not $(SCAN_STAGE))
+endif
+SCAN_DEF := $(REV_DIR)/layout/$(if $(filter base,$(REVISION)),$(SCAN_STAGE),final).def
+
 # A failed item that signoff/pending lists as floorplan_ITEM leaves the check
 # open, as sign-off does with its own pending rows. Any other failure, or a
 # run that stops without its items, fails it.
-check-floorplan: $(CHECK_PLACED_DEF) $(LAYOUT)/floorplan.def
+check-floorplan: $(CHECK_PLACED_DEF) $(SCAN_DEF) $(LAYOUT)/floorplan.def
 	@mkdir -p $(REV_DIR)
-	@FLOORPLAN_DEF=$(LAYOUT)/floorplan.def PLACED_DEF=$(CHECK_PLACED_DEF) \
+	@FLOORPLAN_DEF=$(LAYOUT)/floorplan.def PLACED_DEF=$(CHECK_PLACED_DEF) SCAN_DEF=$(SCAN_DEF) \
 	  $(OPENROAD) scripts/floorplan_check.tcl > $(REV_DIR)/floorplan_check.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|floorplan check|Error)' $(REV_DIR)/floorplan_check.log; \
 	  unlisted=""; \
@@ -126,6 +135,7 @@ BAD_CASE_FAILS := utilization outline aspect macros_in_core pin_edge_channel kee
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	@FLOORPLAN_DEF=tests/cases/floorplan_bad.def PLACED_DEF=tests/cases/floorplan_bad.def \
+	  SCAN_DEF=tests/cases/floorplan_bad.def \
 	  $(OPENROAD) scripts/floorplan_check.tcl > $(BUILD)/floorplan_bad.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL|floorplan check|Error)' $(BUILD)/floorplan_bad.log; \
 	  missed=""; \
@@ -136,6 +146,34 @@ check-floorplan-bad:
 	    echo "bad layout refused by every check it breaks"; \
 	  else \
 	    echo "bad layout not refused:$$missed (exit $$status)"; exit 1; \
+	  fi
+
+# The base's final layout with the scan inputs of two flops on different
+# clocks swapped. The other items read the good placed layout, so the run
+# also shows that the scan items read SCAN_DEF.
+SCAN_BAD_DIR := $(BUILD)/$(DESIGN)/checks/floorplan_scan_bad
+SCAN_SWAP    := tests/cases/scan_swap_def.tcl
+
+.PHONY: check-floorplan-scan-bad
+check-floorplan-scan-bad: $(LAYOUT)/final.def $(LAYOUT)/placed.def $(LAYOUT)/floorplan.def $(SCAN_SWAP)
+	@rm -rf $(SCAN_BAD_DIR)
+	@mkdir -p $(SCAN_BAD_DIR)
+	@GOOD_DEF=$(LAYOUT)/final.def BAD_DEF=$(SCAN_BAD_DIR)/swapped.def \
+	  $(OPENROAD) $(SCAN_SWAP) > $(SCAN_BAD_DIR)/swap.log 2>&1; \
+	  status=$$?; grep -E '^(swapped|Error)' $(SCAN_BAD_DIR)/swap.log; \
+	  test $$status -eq 0 && test -s $(SCAN_BAD_DIR)/swapped.def
+	@FLOORPLAN_DEF=$(LAYOUT)/floorplan.def PLACED_DEF=$(LAYOUT)/placed.def \
+	  SCAN_DEF=$(SCAN_BAD_DIR)/swapped.def \
+	  $(OPENROAD) scripts/floorplan_check.tcl > $(SCAN_BAD_DIR)/check.log 2>&1; \
+	  status=$$?; log=$(SCAN_BAD_DIR)/check.log; \
+	  grep -E '^(PASS|FAIL|floorplan check|Error)' $$log; \
+	  if [ $$status -ne 0 ] && grep -q '^FAIL  scan_chains .* [1-9][0-9]* broken' $$log \
+	     && grep -q '^FAIL  scan_clocks  *[1-9][0-9]* chains mix clocks' $$log \
+	     && grep -q '^floorplan check: [1-9][0-9]* failed' $$log; then \
+	    rm -f $(SCAN_BAD_DIR)/swapped.def; \
+	    echo "check-floorplan-scan-bad: PASS the swapped chains are refused"; \
+	  else \
+	    echo "check-floorplan-scan-bad: FAIL the swapped chains are not refused (exit $$status)"; exit 1; \
 	  fi
 
 # -----------------------------------------------------------------------------
