@@ -35,7 +35,7 @@ step "synthesis" make synth THREADS=$threads
 step "placement" make place THREADS=$threads
 step "equivalence of the placed netlist" make equiv-placed THREADS=$threads
 step "early sign-off on the placed layout" make early THREADS=$threads
-step "floorplan and scan targets" make check-floorplan
+step "floorplan and scan targets" make check-floorplan SCAN_STAGE=placed
 step "floorplan check fails on a bad input" make check-floorplan-bad
 step "SLVT check fails on a bad input" make check-vt-bad
 step "reset ports reach only their synchronizers" make check-resets
@@ -44,8 +44,9 @@ step "link handshake through random resets" make check-link
 step "link check fails on a bad input" make check-link-bad
 step "no unknown control output after reset" make check-xprop
 step "reset check fails on a bad input" make check-xprop-bad
-step "scan shift through every chain" make check-scan THREADS=$threads
-step "scan check fails on a bad input" make check-scan-bad THREADS=$threads
+step "scan shift through every chain" make check-scan SCAN_STAGE=placed THREADS=$threads
+step "scan check fails on a bad input" make check-scan-bad SCAN_STAGE=placed THREADS=$threads
+step "hold-cell report fails on a bad input" make check-hold-report-bad
 
 echo
 for name in "${failures[@]}"; do

@@ -1,6 +1,6 @@
 # -----------------------------------------------------------------------------
 # floorplan_check.tcl
-# Floorplan, pin and scan targets of the placed layout
+# Floorplan, pin and scan targets of the layout
 # -----------------------------------------------------------------------------
 
 set root [file normalize [file join [file dirname [info script]] ..]]
@@ -384,6 +384,15 @@ verdict routing_layers [expr {$highest_signal eq $top_layer && $supply_pins > 0 
 # Scan chains
 # -----------------------------------------------------------------------------
 
+# The scan items judge the layout that is handed off, which for the base is
+# its final layout rather than the placed one
+set scan_def $::env(SCAN_DEF)
+if {[file normalize $scan_def] ne [file normalize $::env(PLACED_DEF)]} {
+  odb::dbChip_destroy [$db getChip]
+  read_def $scan_def
+  set block [ord::get_db_block]
+}
+
 proc is_repeater {inst} {
   return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -517,7 +526,7 @@ foreach inst [$block getInsts] {
 }
 
 verdict scan_chains [expr {$chains == $scan_chains && [llength $broken] == 0 && $off_chain == 0}] \
-  "$chains chains of $scan_chains traced, [llength $broken] broken[examples $broken], $off_chain of $scan_flops scan flops off every chain"
+  "$chains chains of $scan_chains traced in [file tail $scan_def], [llength $broken] broken[examples $broken], $off_chain of $scan_flops scan flops off every chain"
 verdict scan_clocks [expr {$chains > 0 && [llength $mixed] == 0 && [llength $synchronizer_ends] == 0}] \
   "[llength $mixed] chains mix clocks[examples $mixed], [llength $synchronizer_ends] end on a synchronizer"
 

@@ -185,8 +185,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend inverts [expr {$inversions % 2}]
   lappend clocks [join $chain_clocks +]
   lappend chain_flops $flops
-  puts [format "chain %2d  %-12s %5d flops  %s" $chain [join $chain_clocks +] [llength $flops] \
-      [expr {$inversions % 2 ? "inverting" : "non-inverting"}]]
+  set scan_in [expr {$kind eq "port" ? $source : "-"}]
+  puts [format "chain %2d  %-11s  %-12s  %-10s %5d flops  %s" $chain $scan_in "scan_out\[$chain\]" \
+      [join $chain_clocks +] [llength $flops] [expr {$inversions % 2 ? "inverting" : "non-inverting"}]]
 }
 
 set missing 0
@@ -260,4 +261,4 @@ if {$failures > 0} {
   puts "scan chains: FAIL $failures faults"
   exit 1
 }
-puts "scan chains: PASS $chain_count chains, [llength $scan_flops] scan flops"
+puts "scan chains: PASS $chain_count chains, [llength $scan_flops] scan flops in $netlist"
