@@ -34,6 +34,7 @@ include tools/route.mk
 include tools/checks.mk
 include tools/eco.mk
 include murphi/model.mk
+include tests/hold_cells.mk
 
 # -----------------------------------------------------------------------------
 # Function
@@ -54,12 +55,16 @@ ci:
 # -----------------------------------------------------------------------------
 
 # The whole sign-off of the base, ECO 1 and the revision with both ECOs,
-# then the project's own checks of what it does not measure, on each. The
+# then the project's own checks of what it does not measure and the hold-cell
+# report, on each, and the bad cases of the base's final-view checks. The
 # revisions are signed off one after another, because two runs side by side
 # ran out of the machine's 47 GB. Every check runs, and any failure fails
 # the target.
 SIGNOFF_ARGS ?=
 REV_CHECKS   := check-floorplan check-resets check-xprop check-scan check-clocks equiv-final
+
+# The checks of the base's final views are each seen to refuse a bad copy
+BAD_FINAL_CHECKS := check-scan-bad check-floorplan-scan-bad check-clocks-bad check-hold-report-bad
 
 signoff: final gds handoff eco1 eco
 	status=0; \
@@ -74,6 +79,10 @@ signoff: final gds handoff eco1 eco
 	done; \
 	for revision in base eco1 eco; do \
 	  $(MAKE) check-handoff REVISION=$$revision THREADS=$(THREADS) || status=1; \
+	  $(MAKE) hold-report REVISION=$$revision || status=1; \
+	done; \
+	for check in $(BAD_FINAL_CHECKS); do \
+	  $(MAKE) $$check THREADS=$(THREADS) || status=1; \
 	done; \
 	exit $$status
 
@@ -92,9 +101,10 @@ check-vt-bad:
 	  echo "SLVT check refused the netlist over its limit"; \
 	fi
 
-# Clock insertion and skew of the final layout, register-file clock pins
-# included. The limits are the project's own: the tree was planned at about
-# 300 ps of insertion, and skew is held well inside a tenth of the period.
+# Clock insertion and skew of the final layout at SS and at FF, register-file
+# clock pins included, and the gate of each register-file clock pin. The
+# limits are the project's own: the tree was planned at about 300 ps of
+# insertion, and skew is held well inside a tenth of the period.
 CLOCK_ENV = LAYOUT_DIR=$(abspath $(REV_DIR)/layout) FINAL_DEF=$(REV_FINAL).def \
             FINAL_SPEF=$(REV_FINAL).spef SDC_FILE=constraints/func.sdc
 
@@ -103,15 +113,31 @@ check-clocks: $(REV_FINAL).def $(REV_FINAL).spef
 	$(CLOCK_ENV) CLOCK_LATENCY_LIMIT_PS=320 CLOCK_SKEW_LIMIT_PS=100 \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | grep '^clocks:'; \
 	  test $${PIPESTATUS[0]} -eq 0
+	$(CLOCK_ENV) CLOCK_CORNER=fast CLOCK_LATENCY_LIMIT_PS=320 CLOCK_SKEW_LIMIT_PS=100 \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | grep '^clocks:'; \
+	  test $${PIPESTATUS[0]} -eq 0
 
-# A limit that no real tree meets must be refused
-check-clocks-bad: $(REV_FINAL).def $(REV_FINAL).spef
+# A limit that no real tree meets must be refused, and so must a layout in
+# which one register-file clock pin is taken off its gate onto the tree
+UNGATED_DEF := $(REV_DIR)/checks/ungated.def
+
+check-clocks-bad: $(REV_FINAL).def $(REV_FINAL).spef tests/cases/ungate_macro_def.py
 	@if $(CLOCK_ENV) CLOCK_LATENCY_LIMIT_PS=320 CLOCK_SKEW_LIMIT_PS=1 \
 	  openroad -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | grep '^clocks:'; \
 	  test $${PIPESTATUS[0]} -eq 0; then \
 	  echo "clock check passed a 1 ps skew limit"; exit 1; \
 	else \
 	  echo "clock check refused a 1 ps skew limit"; \
+	fi
+	@mkdir -p $(dir $(UNGATED_DEF))
+	$(PYTHON) tests/cases/ungate_macro_def.py $(REV_FINAL).def $(UNGATED_DEF) \
+	  u_core_side.u_txdat.u_payload.u_mem wclk u_core_side.u_txdat.u_payload.u_wclk_gate.u_icg
+	@if $(CLOCK_ENV) FINAL_DEF=$(UNGATED_DEF) CLOCK_LATENCY_LIMIT_PS=320 CLOCK_SKEW_LIMIT_PS=100 \
+	  openroad -no_init -no_splash -exit scripts/clock_report.tcl 2>&1 | grep '^clocks:'; \
+	  test $${PIPESTATUS[0]} -eq 0; then \
+	  echo "clock check passed an ungated register-file clock pin"; rm -f $(UNGATED_DEF); exit 1; \
+	else \
+	  echo "clock check refused an ungated register-file clock pin"; rm -f $(UNGATED_DEF); \
 	fi
 
 # Reset ports reach only their synchronizers. Clear and preset arcs are
