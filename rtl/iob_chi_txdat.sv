@@ -66,6 +66,10 @@ module iob_chi_txdat
     first_dw: req_line.first_dw
   };
 
+  logic payload_ren;
+
+  assign payload_ren = pick && !pick_cancel;
+
   iob_regfile_64x64 u_payload (
     .wclk     (clk),
     .wen      (alloc_fire && req_line.write),
@@ -73,7 +77,7 @@ module iob_chi_txdat
     .wdata    (new_fields),
     .wbyte_en (8'hFF),
     .rclk     (clk),
-    .ren      (pick && !pick_cancel),
+    .ren      (payload_ren),
     .raddr    (pick_index),
     .rdata    (stored_word),
     .test_enable (cg_test)
@@ -227,7 +231,7 @@ module iob_chi_txdat
   // The payload word gives the write buffer address and the byte range of a
   // line that is sent; a cancelled line reads neither.
   a_payload_fresh : assert property (@(posedge clk) disable iff (!srst_n)
-    reset_seen && s1_valid && !s1_cancel |-> $past(pick && !pick_cancel));
+    reset_seen && s1_valid && !s1_cancel |-> $past(payload_ren));
 
   // The data flit register takes the write buffer's line only for a line
   // that is sent.

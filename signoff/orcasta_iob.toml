@@ -174,3 +174,7 @@ fails = "bench:run/test=order"
 [[fault]]
 patch = "tests/cases/fault_rotating_picks.patch"
 fails = "bench:run/test=order"
+
+[[fault]]
+patch = "tests/cases/fault_payload_read_dropped.patch"
+fails = "bench:run/test=workload"
