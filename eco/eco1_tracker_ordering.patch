@@ -157,7 +157,7 @@ diff -ruN a/tb/iob_home_model.sv b/tb/iob_home_model.sv
    logic [10:0] node_a        = 11'h2AA;
    logic [10:0] node_b        = 11'h555;
    logic [10:0] more_nodes [$];
-@@ -436,7 +438,7 @@
+@@ -440,7 +442,7 @@
          grant_after[key] = cycle + 32'(grant_hold);
        end
        waiting[key] = count_of(waiting, key) + 1;
@@ -166,7 +166,7 @@ diff -ruN a/tb/iob_home_model.sv b/tb/iob_home_model.sv
      end
    endfunction
  
-@@ -928,7 +930,7 @@
+@@ -934,7 +936,7 @@
            req_lcrdv <= 1'b1;
            req_credits_out++;
          end
@@ -366,7 +366,7 @@ diff -ruN a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
      u_home.retry_once.delete();
      u_home.late_comp.delete();
      u_host.ready_mode    = 0;
-@@ -2784,6 +2786,488 @@
+@@ -2907,6 +2909,488 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -855,7 +855,7 @@ diff -ruN a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
    // Main
    // ---------------------------------------------------------------------------
  
-@@ -2829,6 +3313,8 @@
+@@ -2954,6 +3438,8 @@
          run_pcie_reset();
          restore_models();
          run_pcie_reset_order();
@@ -864,7 +864,7 @@ diff -ruN a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
        end
        "read_mps":          run_read_mps();
        "read_lines":        run_read_lines();
-@@ -2838,24 +3324,41 @@
+@@ -2963,24 +3449,41 @@
          restore_models();
          run_cancel_comp();
          restore_models();

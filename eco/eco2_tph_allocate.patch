@@ -149,7 +149,7 @@ diff -ruN a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
      u_host.source.byte_access(write, addr, count, attr);
    endtask
  
-@@ -1541,6 +1542,7 @@
+@@ -1558,6 +1559,7 @@
      logic [63:0] last;
      logic [47:0] chi;
      int          mps [7];
@@ -157,7 +157,7 @@ diff -ruN a/tb/tb_orcasta_iob.sv b/tb/tb_orcasta_iob.sv
  
      // Reset values and the fixed registers
      for (int offset = 0; offset < 'h20; offset += 4) begin
-@@ -1590,6 +1592,28 @@
+@@ -1607,6 +1609,28 @@
      end
      wait_quiet();
  

@@ -332,10 +332,43 @@ proc trace_chains {} {
   }
 }
 
-# The flop ahead of which a new flop joins: on the shortest chain of its
-# clock, the one nearest the template, so that chains stay balanced
-proc chain_neighbour {template} {
-  global chain_flops chain_clock
+# A new scan flop stands in a hop of the shortest chains of its clock, so
+# that the chains stay balanced. The hops that need the least extra wire to
+# pass the template are tried with the new flop in place, and the one whose
+# two new links have the most hold slack at the fast corner is taken. Eight
+# tries span about half a leaf (17 flops at the median) where a shortest
+# chain runs past the template, and keep the timer to eight runs a flop.
+set scan_hops_judged 8
+
+# A link short of the routing stage's repair margin gets the smallest delay
+# cell that lifts it there. The placement estimate of a link's wire is
+# slower than extraction, the more so the longer the link, which flatters
+# hold: on the base's own scan links extraction fell short of the estimate
+# by 0.2 ps per um of link at the 5th percentile, and by 10 ps on one 22 um
+# link of ECO 1. Each new link is therefore held to the margin plus 0.2 ps
+# per um of its length.
+set scan_hold_margin  8.0
+set scan_guard_per_um 0.2
+set scan_delay_cells  {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
+proc distance {from to} {
+  lassign [$from getLocation] x0 y0
+  lassign [$to getLocation] x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+# Hold slack (ps) that a link from one cell to another must show
+proc link_target {from to} {
+  global scan_hold_margin scan_guard_per_um
+  set microns [expr {double([distance $from $to]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+  return [expr {$scan_hold_margin + $scan_guard_per_um * $microns}]
+}
+
+# Hops (chain, position of the successor, predecessor, successor, wire
+# added) on the shortest chains of a clock, nearest first by the wire that a
+# flop at the template adds to them
+proc hops_near {template} {
+  global chain_flops chain_clock scan_hops_judged
   if {![info exists chain_flops]} {
     trace_chains
   }
@@ -343,24 +376,78 @@ proc chain_neighbour {template} {
   set shortest ""
   dict for {index flops} $chain_flops {
     if {[dict get $chain_clock $index] eq $clock
-        && ($shortest eq "" || [llength $flops] < [llength [dict get $chain_flops $shortest]])} {
-      set shortest $index
+        && ($shortest eq "" || [llength $flops] < $shortest)} {
+      set shortest [llength $flops]
     }
   }
   if {$shortest eq ""} {
     utl::error FLW 109 "ECO: no scan chain on clock $clock"
   }
-  lassign [$template getLocation] x y
-  set nearest ""
-  foreach flop [dict get $chain_flops $shortest] {
-    lassign [$flop getLocation] fx fy
-    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
-    if {$nearest eq "" || $distance < $best} {
-      set nearest $flop
-      set best $distance
+  set hops {}
+  dict for {index flops} $chain_flops {
+    if {[dict get $chain_clock $index] ne $clock || [llength $flops] != $shortest} {
+      continue
+    }
+    for {set position 1} {$position < [llength $flops]} {incr position} {
+      set predecessor [lindex $flops [expr {$position - 1}]]
+      set successor [lindex $flops $position]
+      set detour [expr {[distance $predecessor $template] + [distance $template $successor]
+        - [distance $predecessor $successor]}]
+      lappend hops [list $index $position $predecessor $successor $detour]
     }
   }
-  return [list $shortest $nearest]
+  return [lrange [lsort -integer -index 4 $hops] 0 [expr {$scan_hops_judged - 1}]]
+}
+
+# Hold slack (ps) at a scan input at the fast corner, on placement
+# estimates of the nets as they stand
+proc fast_hold_slack {inst} {
+  set ends [find_timing_paths -path_delay min -corner fast -to [get_pins [$inst getName]/SI]]
+  if {[llength $ends] == 0} {
+    utl::error FLW 113 "ECO: no hold check at [$inst getName]/SI at the fast corner"
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+# Slack of the links into and out of a flop standing between predecessor
+# and successor. The links are made for the timer and taken back.
+proc trial_slacks {flop successor} {
+  set scan_in [$successor findITerm SI]
+  set link [$scan_in getNet]
+  [$flop findITerm SI] connect $link
+  $scan_in disconnect
+  $scan_in connect [pin_net $flop QN]
+  estimate_parasitics -placement
+  set slacks [list [fast_hold_slack $flop] [fast_hold_slack $successor]]
+  $scan_in disconnect
+  $scan_in connect $link
+  [$flop findITerm SI] disconnect
+  return $slacks
+}
+
+# delay_link(name, scan_in, target): a delay cell ahead of a scan input
+# whose link is short of its target, stepped up to the smallest that
+# reaches it. The cell stands at the flop until the ECO's placement.
+proc delay_link {name scan_in target} {
+  global scan_delay_cells
+  set flop [$scan_in getInst]
+  set cell [new_cell [lindex $scan_delay_cells 0] $name A [$scan_in getNet] Y ${name}_y]
+  $cell setLocation {*}[$flop getLocation]
+  $cell setPlacementStatus PLACED
+  reconnect $scan_in [pin_net $cell Y]
+  foreach master $scan_delay_cells {
+    $cell swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set slack [fast_hold_slack $flop]
+    if {$slack >= $target} {
+      break
+    }
+  }
+  if {$slack < $target} {
+    utl::error FLW 114 [format "ECO: link into %s holds %.1f ps behind %s, short of %.1f ps" \
+      [$flop getName] $slack $master $target]
+  }
+  return [list $cell $slack]
 }
 
 # Nets of the scan_en tree that drive fewer loads than the tree's limit and
@@ -487,8 +574,8 @@ proc near_template {template cells} {
 }
 
 # new_flop(master, name, template, D net, QN net name): a register on the
-# clock leaf of its template. A scan flop joins a chain ahead of the flop
-# that chain_neighbour picks.
+# clock leaf of its template. A scan flop joins a chain in the hop that
+# hops_near and the timer pick.
 proc new_flop {master name template d_net qn_name} {
   global eco_flops chain_flops template_near
   if {[dict exists $template_near $name]} {
@@ -497,28 +584,63 @@ proc new_flop {master name template d_net qn_name} {
     puts "eco: $name takes the clock leaf of [$template getName] in place of [$named getName]"
   }
   set clock [pin_net $template CLK]
-  if {[string match SDF* $master]} {
-    lassign [chain_neighbour $template] chain neighbour
-    set flop [new_cell $master $name CLK $clock D $d_net QN $qn_name \
-      SE [enable_net_near [$template getLocation]]]
-    set scan_in [$neighbour findITerm SI]
-
-    # The flop before it in the chain sits on another leaf, so the link into
-    # the new flop gets a hold buffer as well
-    set entry_name scan_entry_[regsub -all {[^A-Za-z0-9]+} $name _]
-    set entry [new_cell HB2xp67_ASAP7_75t_R $entry_name A [$scan_in getNet] Y ${entry_name}_y]
-    [$flop findITerm SI] connect [pin_net $entry Y]
-
-    # The neighbour may sit on another leaf, so the new link gets the hold
-    # buffer that the flow gives short links
-    set link_name scan_hold_[regsub -all {[^A-Za-z0-9]+} $name _]
-    set link [new_cell HB1xp67_ASAP7_75t_R $link_name A [pin_net $flop QN] Y ${link_name}_y]
-    reconnect $scan_in [pin_net $link Y]
-    dict lappend chain_flops $chain $flop
-    puts "eco: [$flop getName] joins chain $chain ahead of [$neighbour getName]"
-  } else {
+  if {![string match SDF* $master]} {
     set flop [new_cell $master $name CLK $clock D $d_net QN $qn_name]
+    lappend eco_flops [list $flop $template]
+    return $flop
   }
+
+  # The flop stands at its template while the hops are timed
+  set flop [new_cell $master $name CLK $clock D $d_net QN $qn_name \
+    SE [enable_net_near [$template getLocation]]]
+  $flop setLocation {*}[$template getLocation]
+  $flop setPlacementStatus PLACED
+
+  set hops [hops_near $template]
+  if {[llength $hops] == 0} {
+    utl::error FLW 115 "ECO: no hop between scan flops near [$template getName]"
+  }
+  estimate_parasitics -placement
+  set befores [lmap hop $hops {fast_hold_slack [lindex $hop 3]}]
+  set best ""
+  foreach hop $hops before $befores {
+    lassign $hop chain position predecessor successor detour
+    lassign [trial_slacks $flop $successor] into out
+    set into_target [link_target [driver_inst [pin_net $successor SI]] $flop]
+    set out_target [link_target $flop $successor]
+    set score [expr {min($into - $into_target, $out - $out_target)}]
+    if {$best eq "" || $score > [lindex $best end]} {
+      set best [list $chain $position $predecessor $successor $detour $before \
+        $into $into_target $out $out_target $score]
+    }
+  }
+  lassign $best chain position predecessor successor detour before into into_target out out_target
+
+  set scan_in [$successor findITerm SI]
+  set link [$scan_in getNet]
+  reconnect [$flop findITerm SI] $link
+  reconnect $scan_in [pin_net $flop QN]
+  set flops [dict get $chain_flops $chain]
+  dict set chain_flops $chain [linsert $flops $position $flop]
+
+  # Delay cells where a link falls short
+  set suffix [regsub -all {[^A-Za-z0-9]+} $name _]
+  set into_text [format "%.1f ps (target %.1f)" $into $into_target]
+  set out_text [format "%.1f ps (target %.1f)" $out $out_target]
+  if {$into < $into_target} {
+    lassign [delay_link scan_entry_$suffix [$flop findITerm SI] $into_target] entry slack
+    append into_text [format ", %.1f ps behind %s" $slack [master_of $entry]]
+  }
+  if {$out < $out_target} {
+    lassign [delay_link scan_hold_$suffix $scan_in $out_target] hold slack
+    append out_text [format ", %.1f ps behind %s" $slack [master_of $hold]]
+  }
+
+  puts "eco: [$flop getName] joins chain $chain between [$predecessor getName] and [$successor getName]"
+  puts [format "eco:   leaves %s, %s, %s, %.1f um of wire added" [[pin_net $predecessor CLK] getName] \
+    [$clock getName] [[pin_net $successor CLK] getName] \
+    [expr {double($detour) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
+  puts [format "eco:   fast hold slack of the hop %.1f ps, link in %s, link out %s" $before $into_text $out_text]
   lappend eco_flops [list $flop $template]
   return $flop
 }
@@ -728,7 +850,7 @@ proc speed_up_paths {margin limit} {
   puts [format "eco: setup at the placement estimate %.1f ps" [worst_setup]]
   for {set round 0} {$round < 4} {incr round} {
     set ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 \
-      -slack_max [expr {$margin * 1e-12}] -corner slow]
+      -slack_max $margin -corner slow]
     set swapped 0
     foreach end $ends {
       set seen_logic 0
