@@ -212,3 +212,17 @@ check-link-bad: $(LINK_RTL) $(LINK_TB) $(LINK_BAD)
 	else \
 	  echo "check-link-bad: FAIL the restart without the joint reset is not caught"; exit 1; \
 	fi
+
+# -----------------------------------------------------------------------------
+# Hold paths behind hold cells
+# -----------------------------------------------------------------------------
+
+# laypnr reads the final layout; openroad stopped on a signal 11 in the path
+# enumeration of this script on the routed base.
+.PHONY: hold-paths
+hold-paths: $(REV_FINAL).def $(REV_FINAL).spef scripts/hold_paths.tcl
+	@mkdir -p $(REV_DIR)
+	LAYOUT_DIR=$(abspath $(REV_DIR)/layout) FINAL_DEF=$(REV_FINAL).def FINAL_SPEF=$(REV_FINAL).spef \
+	  SDC_FILE=constraints/func.sdc laypnr -threads $(THREADS) -exit scripts/hold_paths.tcl 2>&1 \
+	  | tee $(REV_DIR)/hold_paths.log | grep '^hold_paths:'; test $${PIPESTATUS[0]} -eq 0
+	@grep -q '^hold_paths: .* endpoints behind hold cells' $(REV_DIR)/hold_paths.log
