@@ -40,6 +40,7 @@ CLASSES = [
     ("macro", "register-file macro input"),
     ("d", "D of a flop"),
     ("other", "other logic or several pins"),
+    ("none", "no load"),
 ]
 
 # -----------------------------------------------------------------------------
@@ -270,9 +271,12 @@ def chain_ends(cell):
         fail(f"hold cell {cell} has no output net")
     net = net_of[cell, output_pin]
     fed = loads(net)
-    if not fed:
-        fail(f"hold cell {cell} has no load on net {nets[net][0]}")
     result = set()
+
+    # An ECO that moves a pin to new logic can leave the hold cells that fed
+    # it without a load; they are counted apart
+    if not fed:
+        result.add(("NONE", ""))
     for instance, pin in fed:
         if instance in hold_set and pin == buffer_pins[components[instance]][0]:
             result |= chain_ends(instance)
@@ -284,6 +288,8 @@ def chain_ends(cell):
 
 
 def pin_class(instance, pin):
+    if instance == "NONE":
+        return "none"
     if instance == "PIN":
         return "other"
     master = components[instance]

@@ -23,9 +23,9 @@ hold-report: $(REV_FINAL).def scripts/hold_cells.py
 # Bad layouts
 # -----------------------------------------------------------------------------
 
-# The hand-made layout has a hold cell without a load. Two copies of it lose
-# their NETS section or get a master that no cell view defines. Each must be
-# refused with its own message.
+# The hand-made layout connects a pin that its cell does not have, and two
+# copies of it lose their NETS section or get a master that no cell view
+# defines. Each must be refused with its own message.
 define hold_bad_case
 	@if $(HOLD_CELLS) $(1) > $(HOLD_BAD)/$(2).log 2>&1; then \
 	  echo "hold-cell report passed $(1)"; exit 1; \
@@ -41,6 +41,6 @@ check-hold-report-bad: scripts/hold_cells.py tests/cases/hold_cells_bad.def
 	@mkdir -p $(HOLD_BAD)
 	@sed '/^NETS /,/^END NETS/d' tests/cases/hold_cells_bad.def > $(HOLD_BAD)/no_nets.def
 	@sed 's/HB2xp67_ASAP7_75t_R/HB2xp99_ASAP7_75t_R/' tests/cases/hold_cells_bad.def > $(HOLD_BAD)/unknown_master.def
-	$(call hold_bad_case,tests/cases/hold_cells_bad.def,no_load,hold cell hold3 has no load)
+	$(call hold_bad_case,tests/cases/hold_cells_bad.def,unknown_pin,which HB1xp67_ASAP7_75t_R does not have)
 	$(call hold_bad_case,$(HOLD_BAD)/no_nets.def,no_nets,has no NETS section)
 	$(call hold_bad_case,$(HOLD_BAD)/unknown_master.def,unknown_master,which no cell view defines)

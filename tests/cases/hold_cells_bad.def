@@ -20,7 +20,7 @@ NETS 7 ;
     - clk_core ( PIN clk_core ) ( u_first CLK ) ( u_second CLK ) + USE CLOCK ;
     - scan_in[0] ( PIN scan_in[0] ) ( u_first SI ) + USE SIGNAL ;
     - link_0 ( u_first QN ) ( hold1 A ) + USE SIGNAL ;
-    - link_1 ( hold1 Y ) ( hold2 A ) + USE SIGNAL ;
+    - link_1 ( hold1 Z ) ( hold2 A ) + USE SIGNAL ;
     - link_2 ( hold2 Y ) ( u_second SI ) + USE SIGNAL ;
     - scan_out[0] ( u_second QN ) ( PIN scan_out[0] )
       ( hold3 A ) + USE SIGNAL ;
