@@ -88,6 +88,7 @@ proc source_of {net} {
 
 set enable_of {wclk wen_in rclk ren_in}
 set pin_table {}
+set stages {}
 set block [ord::get_db_block]
 set gates 0
 set faults {}
@@ -110,8 +111,20 @@ foreach inst [$block getInsts] {
     set pin_name "[$inst getName]/$clock_pin"
     set pin [get_pins $pin_name]
     set clock [get_name [lindex [get_property $pin clocks] 0]]
-    dict lappend arrivals $clock [get_property $pin arrival_max_rise]
-    lappend pin_table [format "%s %s %.1f" $pin_name $clock [get_property $pin arrival_max_rise]]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend arrivals $clock $arrival
+    lappend pin_table [format "%s %s %.1f" $pin_name $clock $arrival]
+
+    # The last stage, from the clock input of the cell that drives the pin
+    if {$net ne "NULL"} {
+      foreach load [$net getITerms] {
+        if {[$load isOutputSignal]} {
+          set driver [$load getInst]
+          set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+          lappend stages [expr {$arrival - [get_property [get_pins [$driver getName]/$input] arrival_max_rise]}]
+        }
+      }
+    }
     if {$gate eq "" || [llength [$net getITerms]] != 2} {
       lappend faults "$pin_name not driven by a gate of its own"
       continue
@@ -148,6 +161,11 @@ if {[info exists ::env(CLOCK_PIN_TABLE)]} {
   set handle [open $::env(CLOCK_PIN_TABLE) w]
   puts $handle [join $pin_table "\n"]
   close $handle
+}
+if {[llength $stages] > 0} {
+  set stages [lsort -real $stages]
+  puts [format "clocks: INFO last stage into the register-file clock pins at %s: %.1f to %.1f ps, median %.1f ps" \
+    $corner [lindex $stages 0] [lindex $stages end] [lindex $stages [expr {[llength $stages] / 2}]]]
 }
 if {$gates > 0} {
   puts [format "clocks: INFO worst gate enable setup slack at %s %.1f ps (%s)" $corner $worst_enable $worst_gate]
