@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] corners.tcl]
+source [file join [file dirname [info script]] improve.tcl]
 open_corners restitched
 
 # The scan_en tree was built at placement with leaves of at most 32 loads.
@@ -54,6 +55,10 @@ repair_timing -hold -hold_margin $hold_margin
 # -----------------------------------------------------------------------------
 
 detailed_placement
+
+# Hold cells and resized cells sit where legalization put them; the
+# placement is improved around them with the tree held.
+improve_under_tree cts 1
 check_placement -verbose
 global_connect
 

@@ -4,6 +4,7 @@
 # -----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] improve.tcl]
 
 # Hops are judged by fast-corner hold slack, so this session loads the fast
 # corner alone and every arrival that the timer gives is a fast one.
@@ -478,6 +479,10 @@ while {$sweep} {
 puts "scan_restitch: $removed buffers of the old links removed"
 
 detailed_placement
+
+# The new links pull on other cells than the old ones did, so the placement
+# is improved on them before repair.
+improve_under_tree scan_restitch 3
 global_connect
 
 save_stage restitched
