@@ -67,10 +67,10 @@ endef
 $(LAYOUT)/tree.odb: flow/cts.tcl flow/corners.tcl flow/settings.tcl $(LAYOUT)/placed.odb
 	$(call route_stage,tree)
 
-$(LAYOUT)/restitched.odb: flow/scan_restitch.tcl flow/settings.tcl $(LAYOUT)/tree.odb
+$(LAYOUT)/restitched.odb: flow/scan_restitch.tcl flow/improve.tcl flow/settings.tcl $(LAYOUT)/tree.odb
 	$(call route_stage,restitched)
 
-$(LAYOUT)/cts.odb: flow/cts_repair.tcl flow/corners.tcl flow/settings.tcl $(LAYOUT)/restitched.odb
+$(LAYOUT)/cts.odb: flow/cts_repair.tcl flow/improve.tcl flow/corners.tcl flow/settings.tcl $(LAYOUT)/restitched.odb
 	$(call route_stage,cts)
 
 $(LAYOUT)/grouted.odb: flow/route.tcl flow/settings.tcl $(LAYOUT)/cts.odb
