@@ -256,19 +256,18 @@ combinational.
 
 The block has full scan with 16 chains that never mix clocks. Ten chains are
 on ``clk_pcie`` and six on ``clk_core``. Chain i runs from ``scan_in[i]`` to
-``scan_out[i]``, and the chains are numbered by location from west to east,
-so the clocks do not take contiguous ranges of ``scan_in``. The assignment of
-the base layout of run R09 is listed below. The ECO revisions add one flop to
-some chains, ahead of an existing flop. A new placement can change the
-assignment, so the test program takes it from the handed-off netlist of its
-revision.
+``scan_out[i]``, and the chains of a clock take their ports west to east in
+the order of the mean x position of their flip-flops, so the clocks do not
+take contiguous ranges of ``scan_in``. The chains are stitched on the built
+clock tree, so their order follows the tree's leaves rather than a stripe of
+the die. The chains of the release 2.1 base (runs R28 and R31), as traced in
+its final netlist, are listed below. An inverting chain shifts out the
+complement of what it shifted in. The ECO revisions add one flop to a
+shortest chain of its clock, between two of its flops. A new layout can
+change the order, so the test program takes it from the handed-off netlist
+of its revision.
 
-============== ======================= ========================
-Clock          Chains                  Flip-flops per chain
-============== ======================= ========================
-``clk_pcie``   0 to 8, 12              1,249 to 1,250
-``clk_core``   9 to 11, 13 to 15       1,175
-============== ======================= ========================
+.. include:: generated/scan_chains.rst
 
 The first stages of the synchronizers and the two asynchronously reset stages
 of each reset synchronizer are not on any chain. The modes are set as follows.

@@ -393,6 +393,27 @@ register of 64 bits or more and every tracker entry is gated by its load
 enable. The test enable of every gate is ``scan_en`` or ``test_mode``. A gated
 register with a synchronous reset has its gate enabled while reset is held.
 
+Each of the 36 register-file clock pins has a gate of its own
+(``iob_macro_clock_gate``, an ICGx8DC), enabled by the write or read enable
+that the macro receives, so that the pin sees an edge only in a cycle in
+which its port writes or reads. The macro keeps its own ``wen_in`` and
+``ren_in``. A read port that is not clocked holds ``rdata_out``, and every
+consumer of read data uses it only in the cycle after its own read enable.
+The bench cannot tell a gated port from an ungated one, so an assertion at
+each consumer holds this rule (``a_payload_fresh`` in TXREQ and TXDAT,
+``a_wbuf_fresh`` in TXDAT, ``a_cbuf_fresh`` in the PCIe side), and the fault
+case ``fault_payload_read_dropped`` must fail the bench.
+
+The clock-tree stage builds the trees with the gates' clock inputs taken
+off, then hangs each gate beside its macro clock pin on the net that feeds
+the nearest leaf buffer of its clock, where release 2.0 placed a BUFx12 of
+its own for each pin. The ICGx8DC has about the drive of that buffer (37 ps
+of output transition into 23 fF at SS against 32 ps), so the pin keeps a
+buffer's transition. A gate of the wrapper's ICGx2 would give 114 ps at TT
+and 177 ps at SS, against the 60 ps that sign-off allows at a register clock
+pin. The project's clock check verifies the gate of every macro clock pin and
+its enable in the final layout.
+
 
 5. Ports and timing budgets
 ===========================
@@ -601,29 +622,45 @@ data synchronizer (70 flip-flops, 71 in the ECO revision) and the 4
 asynchronously reset flip-flops of the two reset synchronizers, which have
 no scan equivalent in the kit. The
 two clocked stages behind each reset synchronizer are on the chains. After
-scan insertion, 18,532 flip-flops are scan flip-flops.
+scan insertion, 19,474 flip-flops of the base are scan flip-flops.
 
-The 16 chains are stitched by location on a first global placement, in
-stripes from west to east. They are shared between the clocks in proportion
-to their scan flip-flops, which gives 10 chains on ``clk_pcie`` and 6 on
-``clk_core``, balanced within each clock to one flip-flop. No chain mixes
-clocks or ends on a synchronizer. Chain i runs from ``scan_in[i]`` on the
-north edge to ``scan_out[i]`` below it on the south edge, and the chains take
-their ports in the order of the mean x position of their flip-flops. The
-index of a chain therefore follows its location, not its clock. The chains of
-the base layout of run R09 (commit 8e4c7da) are listed below.
+The 16 chains are first stitched by location on a first global placement, in
+stripes from west to east, so that placement sees them. They are shared
+between the clocks in proportion to their scan flip-flops, which gives 10
+chains on ``clk_pcie`` and 6 on ``clk_core``. Chain i runs from
+``scan_in[i]`` on the north edge to ``scan_out[i]`` below it on the south
+edge, and the chains take their ports in the order of the mean x position of
+their flip-flops.
 
-============== ======================= ========================
-Clock          Chains                  Flip-flops per chain
-============== ======================= ========================
-``clk_pcie``   0 to 8, 12              1,249 to 1,250
-``clk_core``   9 to 11, 13 to 15       1,175
-============== ======================= ========================
+Once the clock tree is built, the chains are stitched again on it, because a
+hop between two flip-flops on different leaf nets of the tree needs hold
+cells where one on a single leaf net needs none. Each chain keeps its clock
+and its ports. The leaves of a clock are put into one order, which is then
+cut into the clock's chains, so the chains of a clock stay balanced to one
+flip-flop and a chain may end, and the next begin, inside a leaf. Within a
+leaf the order runs by nearest neighbour. From the last flip-flop of a leaf
+the order moves to the nearest leaf whose first hop reaches the 8 ps margin
+of hold repair at the fast corner, estimated from the timer's clock arrivals
+with OCV, pessimism removal and the 10 ps uncertainty, and with the
+flip-flop's own clock-to-output, wire and hold time read from its hop before
+the restitch. Where no near leaf reaches it, the hop with the most slack is
+taken. No chain mixes clocks or ends on a synchronizer's first stage.
 
-A new placement can change the assignment, so the test program takes it from
-the stitched netlist. ``scan_en`` reaches the scan enables through a
-two-level buffer tree placed by location, with a fanout of at most 32 at each
-level. The test enable of the 119 clock gates, the OR of ``scan_en`` and
+Visiting each leaf's flip-flops together makes the links longer than the
+snakes: on the base, 49.2k um from flip-flop to flip-flop against 30.9k um,
+which took the routed wire 4.4% above release 2.0's. The placement is
+therefore improved on the new links, and again around the hold cells after
+repair, with the tree's buffers and gates held where the tree put them, so
+that the clock arrivals that the restitch judged stay. Hold repair runs as
+before, with the same margin, uncertainty and cells.
+
+The chains of the released base layout are listed in the integration notes,
+section 7, from the trace of its final netlist. A new layout can change the
+order, so the test program takes it from the final netlist.
+
+``scan_en`` reaches the scan enables through a two-level buffer tree placed
+by location, with a fanout of at most 32 at each level. The test enable of
+the 223 clock gates (36 at the register files), the OR of ``scan_en`` and
 ``test_mode``, gets a tree of its own in the same way. Both modes hold that
 net constant, so timing repair does not see its slew, which sign-off checks
 (run R07).
@@ -803,6 +840,40 @@ every path meets setup with at least 96.6 ps and hold with 8.0 ps. Macro arcs
 come from the typical-only models (section 3), so these figures are
 estimates. No result of detailed routing, extraction or sign-off timing is
 recorded yet.
+
+
+8.5 Workload power
+------------------
+
+Sign-off gives the workload power from its own simulation of the bench's
+workload run, with each register-file macro counted at the 3 mW of the
+specification and each instance's internal, switching and leakage power
+added. The register files' abstract view is typical only and charges
+1.345 pJ on every rising and every falling edge of each clock pin,
+whatever the port's enable, so an ungated pin costs 2.69 mW at 1 GHz. In
+release 2.0 (run R25) the 36 pins took 96.8 mW of the 172.4 mW, and the
+standard cells about 19 mW.
+
+Each pin is now clocked only in cycles in which its port writes or reads
+(section 4.3), so the saving is 2.69 mW times the idle fraction of each
+port at the workload's activity. The derivation is listed below.
+
+=============================== ========= ========== ========== ============
+Macros                          Pins      Write use  Read use   Saving
+=============================== ========= ========== ========== ============
+Write buffer, W0 to W7          8 + 8     8.8%       8.8%       39.3 mW
+Completion buffer, C0 to C7     8 + 8     47.9%      47.9%      22.4 mW
+Tracker payload, REQ            1 + 1     56.8%      1.6%       3.8 mW
+Tracker payload, DAT            1 + 1     8.8%       8.8%       4.9 mW
+Total                           36                              70.4 mW
+=============================== ========= ========== ========== ============
+
+The 36 gates add their own clock and enable power, a few tenths of a
+milliwatt. The write-buffer lanes are enabled only when one of their bytes is
+written, so their pins save a little more than the table gives. The figure
+rests on the typical-only view and its flat energy per edge, so the saving
+and the resulting power figure are estimates, not measurements of a
+characterized macro. The figures of release 2.1 are given in section 10.3.
 
 
 9. Sizes and margins
