@@ -13,19 +13,19 @@ orcasta_iob,bench_same_line_write_cycles,72
 orcasta_iob,bench_tracker_entries,35
 orcasta_iob,bench_wr_lines_per_kcycle,1000
 orcasta_iob,bench_wr_separate_comp_lines_per_kcycle,501
-orcasta_iob,cell_area_um2,12764.6
+orcasta_iob,cell_area_um2,12287
 orcasta_iob,core_area_um2,29483.1
 orcasta_iob,die_area_um2,30250.2
-orcasta_iob,excepted_endpoints,7358
+orcasta_iob,excepted_endpoints,7362
 orcasta_iob,exceptions,16
-orcasta_iob,hold_slack_ns,0.006939
+orcasta_iob,hold_slack_ns,0.007212
 orcasta_iob,max_delays_ns,1
 orcasta_iob,period_ns,1
-orcasta_iob,power_mw,172.366
-orcasta_iob,setup_slack_ns,0.089275
-orcasta_iob,synth_cells,59246
-orcasta_iob,timed_endpoints,84812
-orcasta_iob,wire_length_um,579439
+orcasta_iob,power_mw,101.315
+orcasta_iob,setup_slack_ns,0.060263
+orcasta_iob,synth_cells,58324
+orcasta_iob,timed_endpoints,84884
+orcasta_iob,wire_length_um,581613
 orcasta_iob_eco,bench_mixed_lines_per_kcycle,921
 orcasta_iob_eco,bench_order_wr_two_buffer_lines_per_kcycle,31
 orcasta_iob_eco,bench_phase_min_rd_lines_per_kcycle,1000
@@ -42,20 +42,20 @@ orcasta_iob_eco,bench_same_line_write_cycles,72
 orcasta_iob_eco,bench_tracker_entries,35
 orcasta_iob_eco,bench_wr_lines_per_kcycle,1000
 orcasta_iob_eco,bench_wr_separate_comp_lines_per_kcycle,501
-orcasta_iob_eco,cell_area_um2,12794.9
+orcasta_iob_eco,cell_area_um2,12316.1
 orcasta_iob_eco,core_area_um2,29483.1
 orcasta_iob_eco,die_area_um2,30250.2
-orcasta_iob_eco,eco_cells,288
-orcasta_iob_eco,excepted_endpoints,7366
+orcasta_iob_eco,eco_cells,256
+orcasta_iob_eco,excepted_endpoints,7370
 orcasta_iob_eco,exceptions,16
-orcasta_iob_eco,hold_slack_ns,0.006967
+orcasta_iob_eco,hold_slack_ns,0.007336
 orcasta_iob_eco,max_delays_ns,1
 orcasta_iob_eco,period_ns,1
-orcasta_iob_eco,power_mw,172.385
-orcasta_iob_eco,setup_slack_ns,0.033054
-orcasta_iob_eco,synth_cells,60437
-orcasta_iob_eco,timed_endpoints,84850
-orcasta_iob_eco,wire_length_um,585644
+orcasta_iob_eco,power_mw,101.334
+orcasta_iob_eco,setup_slack_ns,0.051355
+orcasta_iob_eco,synth_cells,60469
+orcasta_iob_eco,timed_endpoints,84922
+orcasta_iob_eco,wire_length_um,587018
 orcasta_iob_eco1,bench_mixed_lines_per_kcycle,921
 orcasta_iob_eco1,bench_order_wr_two_buffer_lines_per_kcycle,31
 orcasta_iob_eco1,bench_phase_min_rd_lines_per_kcycle,1000
@@ -72,17 +72,17 @@ orcasta_iob_eco1,bench_same_line_write_cycles,72
 orcasta_iob_eco1,bench_tracker_entries,35
 orcasta_iob_eco1,bench_wr_lines_per_kcycle,1000
 orcasta_iob_eco1,bench_wr_separate_comp_lines_per_kcycle,501
-orcasta_iob_eco1,cell_area_um2,12790.1
+orcasta_iob_eco1,cell_area_um2,12311.1
 orcasta_iob_eco1,core_area_um2,29483.1
 orcasta_iob_eco1,die_area_um2,30250.2
-orcasta_iob_eco1,eco_cells,244
-orcasta_iob_eco1,excepted_endpoints,7366
+orcasta_iob_eco1,eco_cells,207
+orcasta_iob_eco1,excepted_endpoints,7370
 orcasta_iob_eco1,exceptions,16
-orcasta_iob_eco1,hold_slack_ns,0.006939
+orcasta_iob_eco1,hold_slack_ns,0.007336
 orcasta_iob_eco1,max_delays_ns,1
 orcasta_iob_eco1,period_ns,1
-orcasta_iob_eco1,power_mw,172.383
-orcasta_iob_eco1,setup_slack_ns,0.033054
-orcasta_iob_eco1,synth_cells,60095
-orcasta_iob_eco1,timed_endpoints,84838
-orcasta_iob_eco1,wire_length_um,584855
+orcasta_iob_eco1,power_mw,101.331
+orcasta_iob_eco1,setup_slack_ns,0.051355
+orcasta_iob_eco1,synth_cells,60346
+orcasta_iob_eco1,timed_endpoints,84910
+orcasta_iob_eco1,wire_length_um,586231
