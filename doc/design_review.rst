@@ -705,3 +705,169 @@ the ECO revisions' testbenches contain the same cases.
      - The bench and its new cases in the release run of each revision.
      - Pass: every bench run, the order run included, passes on the
        base, ECO 1 and both ECOs in the release run (R25 to R27).
+
+
+6. Review of the register-file clock gates
+==========================================
+
+The plan for gating each register-file clock pin by its port's enable
+(specification, sections 4.3 and 8.5) was reviewed once against the
+requirements, the plan, the RTL, the clock-tree stage and the release 2.0
+sign-off reports of the base. It found that the gates keep every read and
+write cycle for cycle: each consumer uses read data only in the cycle after
+its own port's enable, and the macro models hold ``rdata_out`` while
+``ren_in`` is low. The sign-off's power check annotates the gated pins from
+its own simulation. The plan was changed as below. The bench cannot tell a
+gated read port from an ungated one, so an assertion at each consumer of
+read data holds the rule. Release 2.1's record runs are R28 to R30 and its
+release run R31 to R33 (``runs/r28_r33_release21.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 24 24 22 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-51
+     - Critical
+     - The clock-tree stage took every macro clock pin off its net and gave
+       it a buffer of its own, fed from the net of the nearest leaf buffer.
+       With a gate between, that net has no loads and no leaf buffer once
+       the pin is taken off, so the stage stops (FLW 40). A gate of the
+       wrapper's ICGx2 into the pin gives 114 ps of transition at TT and
+       177 ps at SS, against sign-off's 60 ps at a register clock pin; one
+       gate for the eight pins of a buffer exceeds its largest capacitance.
+     - One gate for each of the 36 macro clock pins, kept as an RTL
+       instance (``iob_macro_clock_gate``, an ICGx8DC, about the drive of
+       the BUFx12 it replaces). The clock-tree stage takes the gate's clock
+       input off in place of the macro pin, builds the trees and hangs the
+       gate beside its pin on the net that feeds the nearest leaf buffer of
+       its clock; the gate drives the pin directly.
+     - The base's clock-tree stage; sign-off's clock and slew checks and
+       the project's clock check (every macro clock pin behind its own
+       gate) in the release run; ``check-clocks-bad`` with one pin taken
+       off its gate.
+     - Pass: 36 gates hung; the last stage into the pins takes 37.8 to
+       46.8 ps at SS against 47.3 to 58.5 ps for release 2.0's buffers;
+       sign-off's clock slew at register pins is at most 34.5 ps at TT against
+       60 ps.
+       The clock check passes on every revision and fails on the ungated
+       copy.
+   * - DR-52
+     - Major
+     - The macro clock pins are already the latest sinks, and the clock
+       check reads 71.8 ps of skew against its 100 ps limit. Another stage
+       ahead of the buffer adds about 25 ps at SS, or about 52 ps with a
+       small gate, so the skew would reach about 97 to 124 ps and about
+       190 of the 1,885 macro input endpoints would need more hold repair.
+     - The gate replaces the buffer, and each macro pin should keep its
+       release 2.0 arrival within a few ps at SS and FF. Three trees were
+       built; none met this (see the result), and the item stays open in
+       ``signoff/pending`` with the best figure and its cause.
+     - The project's clock check and the hold-cell report on every
+       revision in the release run; the pin arrivals against release 2.0
+       (``scripts/clock_report.tcl`` with ``CLOCK_PIN_TABLE``).
+     - Open. The clock check passes (skew at most 89.1 ps at SS). The
+       pins' arrival moved by -20.2 to +26.4 ps at SS (median +5.9) and
+       -16.7 to +17.7 ps at FF (median +4.7) against R25; 11 of the 36
+       pins lie within 5 ps at each corner. The gate is about 10 ps faster than the
+       buffer it replaces, but the tree above it is rebuilt on a new
+       placement and reaches the macros' leaf nets about 17 ps later. Hold
+       cells on macro inputs: 1,992 against 2,071 in R25.
+   * - DR-53
+     - Minor
+     - The saving, and 96.8 mW of the base's 172.4 mW, come from one flat
+       energy per clock edge in the kit's typical-only abstract view of the
+       register files, yet the power figure would be reported as measured.
+     - The specification (section 8.5), the integration notes and README
+       call the power figure an estimate on that view.
+     - README and the release record.
+     - Done: every power figure of release 2.1 is given as an estimate.
+
+7. Review of the hold-cell recovery
+===================================
+
+The plan for stitching the scan chains again on the clock tree
+(specification, section 7) was reviewed once against the requirements, the
+plan, the flow as built and the release 2.0 base DEF. Its counts were
+reproduced from that DEF with small differences that change no conclusion.
+The plan was changed as below. The ECOs' own delay cells on scan links
+(``scan_entry``, ``scan_hold``) are counted as hold cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 24 24 22 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-54
+     - Major
+     - On the base, the scan check traced and shifted the placed netlist
+       and the floorplan check's scan items read the placed DEF, both
+       stitched before the tree. A restitch that breaks a chain or mixes
+       clocks would pass on the base and ship. The integration notes' chain
+       table showed an earlier layout.
+     - The base's scan trace, shift simulation and the floorplan check's
+       scan items read the final netlist and DEF; the chain table is
+       generated from that trace (``make scan-table``).
+     - ``check-scan`` and ``check-floorplan`` on the base's final views in
+       the release run; ``check-scan-bad`` (two flops swapped in the final
+       netlist) and ``check-floorplan-scan-bad`` (a final DEF with a broken
+       chain).
+     - Pass on all three revisions in the release run's own checks; both
+       bad cases fail as they must.
+   * - DR-55
+     - Major
+     - A 2% balance rule would let clk_core chains of 1,150 and 1,173 flops
+       stand, which the floorplan check's ``scan_balance`` item and the
+       specification (section 7) refuse.
+     - The chains of a clock stay balanced to one flop: the clock's leaves
+       are put into one order, which is cut into chains, so a chain may end
+       inside a leaf. ECO flops go to the shortest chains of their clock.
+     - ``scan_balance`` on the base, ECO 1 and both ECOs in the release run.
+     - Pass: clk_pcie 1,249 to 1,250 and clk_core 1,163 to 1,164 flops on
+       the base.
+   * - DR-56
+     - Major
+     - Wire length bounded at 1% above R25 for every revision would fail
+       the revision with both ECOs, already 1.07% above R25.
+     - Each revision is held to its own release 2.0 figure (R25, R26, R27).
+     - The before-and-after table of the release record.
+     - Pass: 581,613, 586,231 and 587,018 um, +0.38%, +0.24% and +0.23%
+       against R25, R26 and R27 (runs R28 to R30). The restitched chains
+       first took the base to 604,819 um (4.4% above R25); the placement
+       is now improved on the new links with the trees held.
+   * - DR-57
+     - Major
+     - The power target of 171.4 mW was set without a derivation; the
+       removed hold cells switch only with the flops that drive them.
+     - Derived from R25's per-instance power: the hold cells on SI pins
+       draw 0.083 mW and all hold cells 0.56 mW, so the restitch recovers
+       area only. The power target comes from gating the register-file
+       clocks (DR-51): at most 110 mW on the base.
+     - ``power_mw`` of every revision in the release run.
+     - Pass: 101.3 mW on the base, ECO 1 and both ECOs (runs R28 to R30),
+       an estimate on the register files' typical-only views, against
+       172.4 mW in release 2.0. The hold cells of the base take 383.7 um2
+       against 896.5 um2.
+   * - DR-58
+     - Major
+     - Moving between leaves by clock arrival alone still pays hold cells:
+       two leaves that part near the root keep most of the derate, while
+       two leaves of one buffer win back about 14 ps by pessimism removal.
+     - A hop between leaves is judged by the timer's fast-corner hold slack
+       with propagated clocks, OCV, pessimism removal and 10 ps of
+       uncertainty, and the order moves where that slack reaches the 8 ps
+       repair margin.
+     - Hold cells on SI pins counted by ``make hold-report`` on every
+       revision's final DEF; ``check-hold-report-bad``.
+     - Pass: 346, 347 and 348 hold cells on SI pins (limit 1,500), against
+       9,316 in R25.

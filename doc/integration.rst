@@ -291,6 +291,17 @@ The block's static IR drop limit is 2% per rail, counting 3 mW for each of the
 18 macros. This is the block's own share. The drop of the chip grid up to the
 block's M9 supply pins adds to it and must be budgeted at the chip level.
 
+The workload power of release 2.1 is 101.3 mW on the base and on each ECO
+revision (runs R28 to R33), against 172.4 mW in release 2.0: 47.3 mW in the
+instances, of which 28.9 mW in the register files' views, and 54 mW for the
+18 register files at 3 mW each. Each register-file clock pin is clocked only
+in cycles in which its port reads or writes (specification, sections 4.3 and
+8.5). The register files' views are typical only and charge one flat energy
+per clock edge, so this figure is an estimate, not a measurement of a
+characterized macro, and a chip power budget should carry the register
+files' own figures once they exist. The power at a workload with busier
+ports rises by up to 2.69 mW for each port that is busy in every cycle.
+
 
 9. Hand-off views
 =================
@@ -320,9 +331,11 @@ SPEF            Extracted parasitics of the routed block
 SDC             Constraints of the ``func`` and ``shift`` modes
 =============== ==============================================================
 
-The views of release 2.0 are those that its release run (runs R25 to R27)
+The views of release 2.1 are those that its release run (runs R31 to R33)
 built from a fresh clone and checked for the base, ECO 1 and both ECOs; the
-LEF abstract is 137.808 um by 219.510 um.
+LEF abstract is 137.808 um by 219.510 um, as in release 2.0. The netlists
+carry the chains of section 7, and the macro clock pins are driven by their
+own clock gates.
 
 The macro timing inside the Liberty views rests on typical-only macro models
 derated by 10%, so those figures are estimates.

@@ -1541,3 +1541,62 @@ pipelined. The base's worst clk_core path is now the grant lookup into the
 holding flags (+89.3 ps), which the change did not touch. A pipelined pick
 would add a cycle between readiness and load and would need state of its own
 again.
+
+
+10.3 Register-file clock gates and chains on the tree
+-----------------------------------------------------
+
+Release 2.1 changes the base RTL after freeze, for the reasons recorded in
+the design review, sections 6 and 7: the register files' clock pins took
+96.8 mW of the base's 172.4 mW, and 9,316 of its 13,575 hold cells sat on
+scan hops between two clock-tree leaves. Each of the 36 register-file clock
+pins now has a gate of its own (section 4.3), and the scan chains are
+stitched again on the built clock tree (section 7). The RTL changed by the
+gates, their test enable and the assertions at the consumers of read data,
+and the constraints only by the gates. The enable paths into the gates
+were read at placement: the worst, into the TXDAT payload's read gate from
+the tracker's pick, has +117.9 ps at SS with OCV, 30 ps of uncertainty and
+the gate's clock arrival counted, so the enables need no pipelining.
+
+The figures before and after the change are listed below, from the same
+flow on the frozen outline of section 10.1. The slacks, power, areas and
+wire are the sign-off's, of runs R25 to R27 for release 2.0 and R28 to R30
+for release 2.1 (the release run R31 to R33 rebuilt the same layouts). The
+power is an estimate on the register files' typical-only views (section
+8.5).
+
+========================================== ============== ==============
+Figure                                     Release 2.0    Release 2.1
+========================================== ============== ==============
+Synthesized cells, without macros          59,246         58,324
+Registers                                  19,548         19,548
+Synthesized area                           14,158.5 um2   14,107.5 um2
+Utilization at the floorplan               48.34%         48.17%
+Routed cells, without fill and taps        80,207         71,009
+Hold cells, base                           13,575         5,166
+Hold cells on SI pins, base                9,316          346
+Cell area, base                            12,764.6 um2   12,287.0 um2
+Wire, base / ECO 1 / both ECOs (um)        579,439 /      581,613 /
+                                           584,855 /      586,231 /
+                                           585,644        587,018
+Power, workload, every revision            172.4 mW       101.3 mW
+Setup, func, SS, base                      +89.3 ps       +60.3 ps
+Setup, func, SS, ECO 1                     +33.1 ps       +51.4 ps
+Hold, FF, base / ECO 1                     +6.9 / +6.9 ps +7.2 / +7.3 ps
+ECO 1 cells added, resized                 219, 25        207, 0
+Clock skew at SS, clk_pcie / clk_core      71.7 / 69.4 ps 89.0 / 78.6 ps
+Register-file clock pins at SS             206.7 to       208.2 to
+                                           244.6 ps       252.3 ps
+========================================== ============== ==============
+
+The saving of 71.1 mW lies near the 70.4 mW that section 8.5 derives from
+the ports' activity. The register-file clock pins keep their release 2.0
+arrival only to -20.2 to +26.4 ps at SS and -16.7 to +17.7 ps at FF (median
++5.9 and +4.7 ps), not within a few ps: the gate's last stage is about 10 ps
+faster than the buffer it replaces, but the tree above it is rebuilt on the
+new placement. Three trees were built and none did better; the item is open
+(README). The chains stitched on the tree take longer links than the
+snakes, and the placement improvement that follows the restitch (section 7)
+brings each revision's wire to within 0.4% of its release 2.0 figure. The
+base's worst setup path is now on clk_pcie, from the decoder into the
+split's page registers (+60.3 ps).
