@@ -38,6 +38,12 @@ R24   77f1910  record, ECO 1+2     +33.1     0          +7.0    0         0     
 R25   b5661df  release, base       +89.3     0          +6.9    0         0      59.4%   r22_r27_release20.rst
 R26   b5661df  release, ECO 1      +33.1     0          +6.9    0         0      59.5%   r22_r27_release20.rst
 R27   b5661df  release, ECO 1+2    +33.1     0          +7.0    0         0      59.5%   r22_r27_release20.rst
+R28   6123f43  record, base        +60.3     0          +7.2    0         0      57.8%   r28_r33_release21.rst
+R29   6123f43  record, ECO 1       +51.4     0          +7.3    0         0      57.9%   r28_r33_release21.rst
+R30   6123f43  record, ECO 1+2     +51.4     0          +7.3    0         0      57.9%   r28_r33_release21.rst
+R31   08f2ce9  release, base       +60.3     0          +7.2    0         0      57.8%   r28_r33_release21.rst
+R32   08f2ce9  release, ECO 1      +51.4     0          +7.3    0         0      57.9%   r28_r33_release21.rst
+R33   08f2ce9  release, ECO 1+2    +51.4     0          +7.3    0         0      57.9%   r28_r33_release21.rst
 ====  =======  ==================  ========  =========  ======  ========  =====  ======  ===================================
 
 R01's slack is the synthesis estimate with ideal clocks and wires by
@@ -88,3 +94,17 @@ memory in R22 and passed when run again alone. R25 to R27 are the release
 run, ``make signoff`` with ``--release`` in a fresh clone of commit
 b5661df, which rebuilt the same layouts. Global route leaves one gcell edge
 over capacity by one track, with no edge short of tracks, as in R16.
+
+R28 to R33 follow the register-file clock gates and the scan chains
+stitched on the clock tree of release 2.1 (specification, section 10.3),
+on the same outline. R28 to R30 are runs of the checks that give the
+recorded figures, bench and synthesis included, with ``--record``, on the
+layouts of commit 6123f43; two earlier records on the way were stopped (the
+wire length of the base, then the test-enable slew), as their record
+tells. R31 and R32 are the release run, ``make signoff`` with
+``--release`` in a fresh clone of commit 08f2ce9, which rebuilt the same
+layouts; it was stopped after R32, because its sign-off of both ECOs would
+have ended after the time set for landing. R33, both ECOs whole with
+``--release``, and the own checks of the target ran in a second fresh clone
+of the same commit, which rebuilt the same layouts. Global route ends with
+no overflow.
