@@ -31,7 +31,7 @@ made here and are not part of a received copy.
 | 1.0 | d7d9cb4 | R13 to R15 (release run on 3990ab9) | floorplan utilization 51.14% of the outline of RTL freeze, against the floorplan check's 50% |
 | 1.1 | 2807541 | R19 to R21 (release run on 1dff63f), with the record of R16 to R18 | nothing |
 | 2.0 | b710482 | R25 to R27 (release run on b5661df), with the record of R22 to R24 | nothing |
-| 2.1 | REL21_COMMIT (tag v2.1) | R31 to R33 (release run on 08f2ce9), with the record of R28 to R30 | the register-file clock pins' arrival against release 2.0 (`signoff/pending`) |
+| 2.1 | 92e14d2 (tag v2.1) | R31 to R33 (release run on 08f2ce9), with the record of R28 to R30 | the register-file clock pins' arrival against release 2.0 (`signoff/pending`) |
 
 Release 2.1 gates each of the 36 register-file clock pins by its port's own
 enable, so that a pin sees an edge only in a cycle in which its port reads
