@@ -63,7 +63,7 @@ from unknown values relies on this as well. The following rules apply:
   always the oldest ones.
 * Each reset reaches the logic of its domain on the third clock edge after it
   falls, through two synchronizer stages and two clocked stages. Transfers on
-  the first two edges are taken as before the reset.
+  the first three edges are taken as before the reset.
 * The two resets may be asserted and released independently of each other.
 
 After both resets are released, ``pcie_rx_ready`` rises about 22 ``clk_pcie``
@@ -80,8 +80,10 @@ rules are in the interface specification, section 7.
 =================== ========================================== ==========================================
 Port                ``rst_pcie_n`` alone                       ``rst_core_n`` alone
 =================== ========================================== ==========================================
-``pcie_rx_ready``   Low during the reset and the core drain    Low within 8 cycles, until every owed
-                                                               completion is sent and the link restarts
+``pcie_rx_ready``   Low during the reset and the core drain    Low within 8 cycles. Rises once every
+                                                               owed completion is formed, at the latest
+                                                               32 cycles after the later of the release
+                                                               and the last owed completion's transfer
 ``pcie_cpl_*``      No completion for earlier requests         Reads end with SC or Completer Abort,
                                                                configuration and UR as usual
 CHI channels        Writes in the tracker and issued reads     Outputs low, link in STOP, credits zero,
@@ -166,7 +168,8 @@ boundary:
   ``pcie_cpl_ready`` may wait on anything, including the controller's own
   posted traffic towards the link, because completion resources hold up only
   non-posted TLPs.
-* TLP prefixes and digests must not be passed on the inbound stream.
+* TLPs with Fmt 1xx (prefixes and reserved encodings) or a TLP digest must
+  not be passed on the inbound stream.
 
 In the ECO revision a snoopable request allocates in the last-level cache only
 when its TLP carries a TPH hint, and every other snoopable request is sent

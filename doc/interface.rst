@@ -139,7 +139,8 @@ payload byte i is on beat i/64 at ``pcie_rx_data[8*(i%64)+7 : 8*(i%64)]``. A TLP
 with payload has ceil(Length*4/64) beats. A TLP without payload is one beat
 with sop and eop, and its data is ignored. The sender must place eop on
 exactly the beat that Length gives. A mismatch is not detected, and its outcome
-is not defined. TLP prefixes and a TLP digest must not be passed to the bridge.
+is not defined. TLPs with Fmt 1xx (prefixes and reserved encodings) or a TLP
+digest must not be passed to the bridge.
 
 ``pcie_rx_ready`` comes from a flip-flop and is backed by a two-entry skid
 buffer, so the sender may react to it one cycle late. Beats presented while
@@ -151,13 +152,13 @@ table there. Every other TLP is posted. The sender must transfer the sop beat
 of a non-posted TLP only on an edge where ``pcie_rx_np_ready`` is high, and
 must let posted TLPs pass a non-posted TLP that waits for it, as the PCIe Base
 Specification, section 2.4.1, requires. ``pcie_rx_np_ready`` comes from a
-flip-flop and is low while the bridge takes no traffic, as ``pcie_rx_ready``
-is. It falls when the bridge has no room left for another non-posted TLP,
-which happens when completions are held back by ``pcie_cpl_ready`` or when
-more non-posted TLPs are outstanding than the completion descriptors allow
-(section 6.4). While the sender keeps this rule, ``pcie_rx_ready`` never waits
-for completion resources, so posted writes keep flowing whatever the
-completion stream does.
+flip-flop. It is low while traffic is stopped by a reset (section 7) and while
+the bridge has no room for another non-posted TLP, which happens when
+completions are held back by ``pcie_cpl_ready`` or when more non-posted TLPs
+are outstanding than the completion descriptors allow (section 6.4).
+Back-pressure of ``pcie_rx_ready`` alone leaves it high. While the sender
+keeps this rule, ``pcie_rx_ready`` never waits for completion resources, so
+posted writes keep flowing whatever the completion stream does.
 
 2.2 Header layout
 -----------------
@@ -233,16 +234,16 @@ Any other request                 any           One Cpl with status UR, payload 
 
 A memory request is unmapped when it matches no enabled window (section 2.4)
 or when its bytes cross a 4 KB boundary, that is when ``Address[11:2] +
-Length`` exceeds 1024. The last row covers MRdLk, IORd, IOWr, CfgRd1, CfgWr1, the AtomicOps and
-every reserved encoding. An MWr that is both poisoned and unmapped is counted
-as poisoned only. EP is ignored on requests without payload. PH has no
-effect in either revision. TH has no effect in the base revision, and in the
-ECO revision it sets only the MemAttr of the line requests of a mapped memory
-request (section 2.5). TH is defined for memory requests only. On every other
-request it is ignored in both revisions, so a CfgRd0 or CfgWr0 with TH set
-has the same outcome as one with TH clear. RO is carried with every line
-request. It has no effect in the base revision, and in the ECO revision it
-acts on posted writes as section 6.8 states.
+Length`` exceeds 1024. The last row covers MRdLk, IORd, IOWr, CfgRd1, CfgWr1,
+the AtomicOps and every reserved encoding with Fmt 0xx. An MWr that is both
+poisoned and unmapped is counted as poisoned only. EP is ignored on requests
+without payload. PH has no effect in either revision. TH has no effect in the
+base revision, and in the ECO revision it sets only the MemAttr of the line
+requests of a mapped memory request (section 2.5). TH is defined for memory
+requests only. On every other request it is ignored in both revisions, so a
+CfgRd0 or CfgWr0 with TH set has the same outcome as one with TH clear. RO is
+carried with every line request. It has no effect in the base revision, and in
+the ECO revision it acts on posted writes as section 6.8 states.
 
 Configuration requests are taken as one DW at the offset that DW2 gives,
 whatever their Length.
@@ -433,7 +434,10 @@ Case                   Kind   Status Length   Byte Count     Lower Address
 ====================== ====== ====== ======== ============== ==================================
 CfgRd0                 CplD   SC     1        4              0
 CfgWr0                 Cpl    SC     0        4              0
-MRd or MRdLk, UR       Cpl    UR     0        Request's      Bits [6:0] of the first enabled byte
+MRd or MRdLk, UR       Cpl    UR     0        Request's, or  Bits [6:0] of the first enabled byte,
+                                              1 for a        or of the DW address for a
+                                              zero-length    zero-length read, as in section 3.3
+                                              read
 Any other request, UR  Cpl    UR     0        4              0
 ====================== ====== ====== ======== ============== ==================================
 
@@ -603,8 +607,8 @@ the link is in RUN while both that signal and ``chi_link_txlinkactiveack`` are
 high. The bridge never lowers ``txlinkactivereq`` on its own. It counts every
 cycle with ``chi_req_lcrdv`` or ``chi_txdat_lcrdv`` high as one credit for that
 channel, up to 15 per channel, and spends one credit per flit.
-``chi_req_flitpend`` and ``chi_txdat_flitpend`` are high whenever the TX link is
-in RUN.
+``chi_req_flitpend`` and ``chi_txdat_flitpend`` are high from the second cycle
+after the TX link enters RUN, and low while it is not in RUN.
 
 The RX link (RXRSP and RXDAT) is activated by the partner. When
 ``chi_link_rxlinkactivereq`` is high the bridge raises
@@ -622,7 +626,9 @@ channel. The bridge enables its input flit registers from them, so a flit
 without flitpend in the cycle before is lost.
 
 ``chi_link_txsactive`` is high while any tracker entry is live or a line
-request is waiting in the request FIFO. ``chi_link_rxsactive`` is ignored.
+request is waiting in the request FIFO. An entry that only keeps a held grant
+after its line request retired (section 6.5) does not hold
+``chi_link_txsactive`` high. ``chi_link_rxsactive`` is ignored.
 
 
 5. Registers
@@ -675,10 +681,11 @@ MPS     0       1       2       3       4       5 to 7
 Bytes   128     256     512     1024    2048    4096
 ======= ======= ======= ======= ======= ======= ===========
 
-The two core-domain counters are read in binary. A count reaches the register
-a few ``clk_pcie`` cycles after its event, and a second stray flit in the same
-``clk_core`` cycle (one on RXRSP and one on RXDAT) is added one cycle later.
-No event is lost. Every counter wraps from 0xFFFF to 0.
+The two core-domain counters are read in binary. Each count takes at most
+one event per ``clk_core`` cycle. An event that finds others waiting is taken
+one cycle after the one before it. An event is in the count read by a CfgRd0
+whose sop is accepted 8 or more ``clk_pcie`` cycles after it is taken. No
+event is lost. Every counter wraps from 0xFFFF to 0.
 
 5.2 Changing settings
 ---------------------
@@ -705,12 +712,13 @@ and the held copy behind it follows the synchronized value in every
 takes the new value no later than 12 ``clk_core`` cycles after the
 ``clk_pcie`` edge that accepts the sop beat of the CfgWr0, provided that no
 older TLP holds the decoder. Otherwise the count starts when the last older
-TLP has left the decoder. The bench measures 9 to 10 cycles. A write line
-follows the value in force at the tracker when it is picked for TXDAT
-(section 6.6), and its data flit is on the pins 3 cycles after that pick. A
-data flit that leaves no more than 14 cycles after the sop beat may
-therefore have been decided under the old value. The outcome for a write
-line depends on when it is accepted:
+TLP has left the decoder. The bench measures 9 to 10 cycles. In any case
+the tracker takes the value no later than 12 ``clk_core`` cycles after the
+completion of the CfgWr0 is transferred. A write line follows the value in
+force at the tracker when it is picked for TXDAT (section 6.6), and its data
+flit is on the pins 3 cycles after that pick. A data flit that leaves no
+more than 14 cycles after the sop beat may therefore have been decided under
+the old value. The outcome for a write line depends on when it is accepted:
 
 * A write line with RO set (section 6.8) accepted after the completion of
   the CfgWr0 follows the new value. The completion leaves only after the
@@ -776,7 +784,9 @@ Across different lines the following rules hold:
   every older write line. A write is therefore not observable before any older
   write.
 * A read line issues its REQ only after Comp has arrived for every older write
-  line.
+  line. The Comp of a write line that may still be cancelled (section 6.6)
+  counts only from the DBIDResp or CompDBIDResp of the resend that ends the
+  wait.
 * Reads may pass reads, and writes may pass reads.
 * The lines of one TLP are issued in address order, subject to these rules.
 
@@ -830,8 +840,10 @@ before the queue head starts. A non-posted TLP starts only when one completion
 descriptor, one side entry and, for a mapped MRd, the completion slots of all
 its lines are free, so a read that has started never waits for a slot.
 Non-posted TLPs start in stream order and never before an older posted TLP.
-The completion resources are freed only as completions leave on
-``pcie_cpl_*``, and with the non-posted queue they hold up only non-posted
+Completion slots are freed as their lines leave on ``pcie_cpl_*``. A
+descriptor and its side entry are given back when the TLP's last completion
+is formed, and up to 6 formed completions wait for ``pcie_cpl_ready`` without
+them. Completion resources and the non-posted queue hold up only non-posted
 TLPs, through ``pcie_rx_np_ready``. The other resources are freed by the CHI
 port alone. The tracker size is the parameter TRACKER_ENTRIES, 35 in the base
 revision. The slice has TRACKER_ENTRIES + 12 completion descriptors, so that
@@ -908,7 +920,8 @@ Event                                        Outcome
 ============================================ ==================================================
 CompData with RespErr 10 or 11               Completer Abort for the read (section 3.5)
 CompData with RespErr 01                     Taken as good data
-Comp or CompDBIDResp with RespErr not 00     Write retires normally, WRITE_RESP_ERRS counts it
+Comp or CompDBIDResp with RespErr not 00     Write retires normally. WRITE_RESP_ERRS counts it,
+                                             also for the Comp of a cancelled transaction
 Poisoned MWr                                 Dropped, POISONED_WR_DROPS counts it
 Flit naming no entry that expects it         Dropped, STRAY_RESPONSES counts it
 PCrdGrant that no entry can hold             Dropped, STRAY_RESPONSES counts it (section 6.5)
@@ -1012,15 +1025,22 @@ Request and its last condition             Flit it waited for             First 
 ========================================== ============================== ==================
 Read behind older writes, REQ              Last older Comp or             5 cycles later
                                            CompDBIDResp
+Read behind a cancellable write line, REQ  DBIDResp or CompDBIDResp of    6 cycles later
+                                           the older write's resend
 Line behind a same-line write, REQ         That write's Comp and its      5 cycles after the
                                            data flit                      Comp or 3 after
                                                                           the data flit,
                                                                           whichever is later
 Resend, REQ                                PCrdGrant                      4 cycles later
 Resend with a held grant, REQ              RetryAck                       4 cycles later
+Line that issues again after a cancel, REQ The later of its cancelled     5 cycles later
+                                           transaction's Comp and the
+                                           DBIDResp or CompDBIDResp of
+                                           the resends it waited for
 Any request, REQ L-credits exhausted       REQ L-credit                   4 cycles later
 Write data                                 Own DBIDResp or CompDBIDResp   5 cycles later
 Write data behind older writes             Last older Comp                6 cycles later
+Write data, TXDAT L-credits exhausted      TXDAT L-credit                 5 cycles later
 ========================================== ============================== ==================
 
 A request that waits for nothing is ready from its allocation. It takes the
@@ -1116,7 +1136,9 @@ alone in mid-traffic has the following outcome:
   ``rst_core_n`` falls. From the fourth edge every CHI output is low, the
   tracker is empty, and every L-credit count is zero. A flit sent on the first
   three edges goes to a partner that is itself in reset. CHI inputs are
-  ignored until the link is activated again.
+  ignored until the link is activated again. No line request of a request
+  accepted before ``pcie_rx_ready`` fell appears on the CHI port after the
+  reset.
 * ``pcie_rx_ready`` falls within 8 ``clk_pcie`` cycles of ``rst_core_n``
   falling. A request accepted in those cycles is treated as outstanding.
 * Every memory read accepted before ``pcie_rx_ready`` fell either completes as

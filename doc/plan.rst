@@ -169,12 +169,13 @@ direction alone, and mixed traffic shares one request per cycle.
 1.5 Posted and non-posted traffic
 ---------------------------------
 
-A read needs completion resources that are freed only as completions leave on
-``pcie_cpl_*``, and the controller may hold ``pcie_cpl_ready`` low behind its
-own posted traffic towards the link. If a read then stopped the inbound
-stream, the posted writes behind it could not enter, and a bridge below the
-controller that accepts its downstream write only after upstream writes have
-drained would never move again. PCIe lets posted requests pass non-posted
+A read needs completion slots and a completion descriptor. The slots are
+freed only as its lines leave on ``pcie_cpl_*``, and descriptors stop coming
+back once 6 formed completions wait there. The controller may hold
+``pcie_cpl_ready`` low behind its own posted traffic towards the link. If a
+read then stopped the inbound stream, the posted writes behind it could not
+enter, and a bridge below the controller that accepts its downstream write
+only after upstream writes have drained would never move again. PCIe lets posted requests pass non-posted
 ones to avoid this.
 
 Non-posted TLPs therefore leave the decoder either straight into the split
@@ -377,8 +378,8 @@ Returned lines fill completion slots out of order. The fill pointer and the
 free pointer therefore advance by at most one slot per cycle and only over
 filled or freed slots, so that their Gray code never changes more than one
 bit between samples. The stray counter can see two events in one cycle, one
-on each receive channel, and adds the second one cycle later for the same
-reason.
+on each receive channel. For the same reason its published value steps by at
+most one per cycle and catches up after a run of such cycles.
 
 Crossing paths are constrained by ``set_max_delay -ignore_clock_latency`` of
 one period (1.0 ns) with ``set_false_path -hold``. Clock groups are not used,
