@@ -127,9 +127,12 @@ module iob_cpl_scan
   end
 
   // COMPLETER_ID changes only with a configuration write, so it is kept in
-  // a side entry only where it differs from the descriptor before.
+  // a side entry only where it differs from the descriptor before. The
+  // register keeps its value over a core reset, and so must both copies of
+  // it here. The queues are empty whenever the crossing reset is asserted,
+  // so the two copies are then equal.
   always_ff @(posedge clk) begin
-    if (!xing_rst_n) begin
+    if (!srst_n) begin
       pushed_id_q <= '0;
     end else if (desc_push) begin
       pushed_id_q <= desc_completer_id;
@@ -222,7 +225,7 @@ module iob_cpl_scan
   assign side_pop = desc_pop && head.side;
 
   always_ff @(posedge clk) begin
-    if (!xing_rst_n) begin
+    if (!srst_n) begin
       completer_id_q <= '0;
     end else if (side_pop) begin
       completer_id_q <= side_head.completer_id;
@@ -265,8 +268,9 @@ module iob_cpl_scan
   end
 
   // Lines per completion, less one. Completions stop at 1 KB whatever the
-  // MPS, because a read starts only with the slots of all its lines free and
-  // a longer completion would hold them too long for full-rate reads.
+  // MPS, because each line's slot is held until its whole completion has
+  // left, and a longer completion would hold them too long for full-rate
+  // reads.
   logic [5:0] mps_mask;
 
   always_comb begin

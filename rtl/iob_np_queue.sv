@@ -326,6 +326,9 @@ module iob_np_queue
 
   assign np_ready = ready_q;
 
-  assign quiet = empty && !drop_q;
+  // The payload beats still to come of a request that has left are dropped
+  // whenever they arrive. They can follow a core-side loss only once the
+  // stream is open again, so the drop does not count against quiet.
+  assign quiet = empty;
 
 endmodule

@@ -179,10 +179,14 @@ module iob_split
   // ---------------------------------------------------------------------------
 
   // The queue head is older than any posted TLP at the decoder output, so it
-  // goes first when it can start and is passed while it cannot. A read starts
-  // only when the slots of all its lines are free, so it never waits for one
-  // later. A non-posted request at the decoder output starts there only when
-  // nothing is queued.
+  // goes first when it can start and is passed while it cannot. A read takes
+  // the slots of all its lines when they are free, or else 16 lines at a
+  // time, and never waits in the engine for a slot: a read that finds the
+  // next 16 short stops there and stays at the queue head, so posted TLPs
+  // pass it. A non-posted request at the decoder output starts there only
+  // when nothing is queued and all its slots are free.
+  localparam int CHUNK_LINES = 16;
+
   logic s3_valid_q;
   logic out_ok;
   logic head_lines;
@@ -200,18 +204,34 @@ module iob_split
   logic next_lines;
   logic handle;
   logic lost_cut;
+  logic chunk_fits;
+  logic head_room;
+  logic part_q;
+  logic whole_q;
+  logic held_q;
+  logic pause;
+  logic np_pop;
+  logic [3:0] reserved_q;
+  logic [5:0] resume_line_q;
 
   assign out_ok = !s3_valid_q || !req_full;
 
+  assign chunk_fits = cslot_avail_q > (CSLOT_W + 1)'(CHUNK_LINES - 1);
+
+  // After a core-side loss the rest of a cut TLP arrives only once the
+  // stream is open again, so the head does not wait for its drop.
+  assign head_room = !busy_q || (drop_q && core_lost);
+
   assign head_lines = head_read && !core_lost;
-  assign head_go    = head_valid && !busy_q && !desc_full && (!head_lines || (head_fits && out_ok));
+  assign head_go    = head_valid && head_room && (part_q || !desc_full)
+                   && (!head_lines || ((head_fits || chunk_fits) && out_ok));
 
   assign s2_fits   = cslot_avail_q > {2'b00, s2_lines_m1};
   assign s2_lines  = s2_read && !core_lost;
   assign bypass_go = s2_np_valid && !head_valid && !busy_q && !desc_full
                   && (!s2_lines || (s2_fits && out_ok));
 
-  assign np_go   = head_go || bypass_go;
+  assign np_go   = (head_go && !part_q) || bypass_go;
   assign np_read = head_valid ? head_read : s2_read;
   assign post_go = s2_valid && !busy_q && !head_go;
 
@@ -266,6 +286,8 @@ module iob_split
   always_comb begin
     if (busy_q) begin
       line = line_q;
+    end else if (from_head && part_q) begin
+      line = resume_line_q;
     end else if (from_head) begin
       line = head_first_byte[11:6];
     end else begin
@@ -308,20 +330,31 @@ module iob_split
   // ---------------------------------------------------------------------------
 
   logic first_write;
+  logic cslot_ok;
   logic next_emit;
   logic emit;
   logic drop_beat;
   logic load;
 
+  // A read line past its reserved ones takes the next 16 if they are free
+  assign cslot_ok = write_q || whole_q || (reserved_q != 4'd0) || chunk_fits;
+
   assign first_write = write_start && wslot_ok && out_ok;
-  assign next_emit   = next_lines && (!uses_beat || s2_valid) && (!write_q || wslot_ok) && out_ok;
+  assign next_emit   = next_lines && (!uses_beat || s2_valid) && (!write_q || wslot_ok) && cslot_ok && out_ok;
   assign emit        = read_start || first_write || next_emit;
+
+  assign pause = next_lines && !cslot_ok;
 
   assign drop_beat = busy_q && drop_q && s2_valid;
 
+  // The queue head leaves once it has all its slots, or with its last line
+  assign np_pop = bypass_go
+               || (head_go && (!head_lines || head_fits || last))
+               || (busy_q && held_q && emit && last);
+
   // Reads take no beat, so the pop leaves their start out
   assign s2_pop   = handle || ((first_write || next_emit) && uses_beat) || drop_beat;
-  assign np_start = np_go;
+  assign np_start = np_pop;
 
   assign load = emit;
 
@@ -337,6 +370,8 @@ module iob_split
     end else if (lost_cut) begin
       busy_q <= !eop_seen_q;
       drop_q <= 1'b1;
+    end else if (pause) begin
+      busy_q <= 1'b0;
     end else if (emit) begin
       eop_seen_q <= !uses_beat || s2_eop;
       if (!last) begin
@@ -359,6 +394,54 @@ module iob_split
   always_ff @(posedge clk) begin
     if (emit) begin
       line_q <= line + 6'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Read slot reservation
+  // ---------------------------------------------------------------------------
+
+  // A read that starts with only 16 lines' slots keeps the queue head, with
+  // its descriptor pushed, until its last line is issued
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      part_q <= 1'b0;
+    end else if (np_pop) begin
+      part_q <= 1'b0;
+    end else if (head_go && head_lines && !head_fits) begin
+      part_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!srst_n) begin
+      held_q <= 1'b0;
+    end else if (lost_cut || pause) begin
+      held_q <= 1'b0;
+    end else if (emit) begin
+      held_q <= busy_q ? (held_q && !last) : (from_head && !head_fits && !last);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_start) begin
+      whole_q <= !from_head || head_fits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit && !write) begin
+      if (!busy_q || reserved_q == 4'd0) begin
+        reserved_q <= 4'(CHUNK_LINES - 1);
+      end else begin
+        reserved_q <= reserved_q - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pause) begin
+      resume_line_q <= line_q;
     end
   end
 
