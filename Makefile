@@ -61,10 +61,14 @@ ci:
 # ran out of the machine's 47 GB. Every check runs, and any failure fails
 # the target.
 SIGNOFF_ARGS ?=
-REV_CHECKS   := check-floorplan check-resets check-xprop check-scan check-clocks equiv-final
+REV_CHECKS   := check-floorplan check-resets check-xprop check-scan check-clocks equiv-final \
+                check-core-reset check-read-rate
 
-# The checks of the base's final views are each seen to refuse a bad copy
-BAD_FINAL_CHECKS := check-scan-bad check-floorplan-scan-bad check-clocks-bad check-hold-report-bad
+# The checks of the base's final views are each seen to refuse a bad copy,
+# and the core reset and read rate cases a copy of the sources without the
+# mend that each case covers
+BAD_FINAL_CHECKS := check-scan-bad check-floorplan-scan-bad check-clocks-bad check-hold-report-bad \
+                    check-core-reset-bad check-read-rate-bad
 
 signoff: final gds handoff eco1 eco
 	status=0; \

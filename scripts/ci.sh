@@ -42,6 +42,10 @@ step "reset ports reach only their synchronizers" make check-resets
 step "reset path check fails on a bad input" make check-resets-bad
 step "link handshake through random resets" make check-link
 step "link check fails on a bad input" make check-link-bad
+step "core reset with a TLP in transfer, completer ID over a core reset" make check-core-reset
+step "core reset cases fail without their mends" make check-core-reset-bad
+step "read rate at 35 and 64 tracker entries" make check-read-rate
+step "read rate case fails without its mend" make check-read-rate-bad
 step "no unknown control output after reset" make check-xprop
 step "reset check fails on a bad input" make check-xprop-bad
 step "scan shift through every chain" make check-scan SCAN_STAGE=placed THREADS=$threads
