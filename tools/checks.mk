@@ -214,6 +214,121 @@ check-link-bad: $(LINK_RTL) $(LINK_TB) $(LINK_BAD)
 	fi
 
 # -----------------------------------------------------------------------------
+# Core reset and read rate cases
+# -----------------------------------------------------------------------------
+
+.PHONY: check-core-reset check-read-rate
+
+CORE_RESET_TB := tests/cases/core_reset_tb.sv
+READ_RATE_TB  := tests/cases/read_rate_tb.sv
+CASE_MODELS   := $(addprefix tb/,iob_ref_model.sv iob_tlp_source.sv iob_pcie_host.sv \
+                   iob_home_model.sv)
+REV_MODELS     = $(if $(filter base,$(REVISION)),$(CASE_MODELS),$(addprefix $(REV_DIR)/src/,$(CASE_MODELS)))
+CASE_TIMEOUT  ?= 300
+CASE_SIM      := timeout $(CASE_TIMEOUT) poppy sim -nospecify --seed 1 --threads 1 --build-threads 1
+
+# The models of an ECO revision are patched with its sources
+$(REV_DIR)/src/tb/%.sv: $(REV_DIR)/src/design.json ;
+
+# A run is its name and its arguments, joined by colons
+CORE_RESET_RUNS := cut_posted_35:+test=cut_posted:-pvalue+TRACKER_ENTRIES=35 \
+                   np_payload_35:+test=np_payload:-pvalue+TRACKER_ENTRIES=35 \
+                   completer_id_35:+test=completer_id:-pvalue+TRACKER_ENTRIES=35 \
+                   cut_posted_64:+test=cut_posted:-pvalue+TRACKER_ENTRIES=64
+READ_RATE_RUNS  := entries64_latency60:+latency=60:-pvalue+TRACKER_ENTRIES=64 \
+                   entries35_latency31:+latency=31:-pvalue+TRACKER_ENTRIES=35 \
+                   entries64_latency64:+latency=64:-pvalue+TRACKER_ENTRIES=64 \
+                   entries35_latency35:+latency=35:-pvalue+TRACKER_ENTRIES=35
+
+# case_sim(folder, top, files, runs, bench): one log and status a run. A
+# run's status is 0 only when its run exits 0 and its last line from the
+# bench is the pass line, so a time-out or a crash fails.
+define case_sim
+	@mkdir -p $(1)
+	@printf '%s\n' $(3) > $(1)/files.f
+	@for run in $(4); do \
+	  name=$${run%%:*}; \
+	  log=$(1)/$$name.log; \
+	  start=$$SECONDS; \
+	  $(CASE_SIM) -f $(1)/files.f -v $(CHECKS_DIR)/asap7_cells.v --top $(2) \
+	    $$(echo "$${run#*:}" | tr ':' ' ') > $$log 2>&1; \
+	  status=$$?; \
+	  { grep 'ERROR' $$log | head -n 6; grep -E '^$(5): ([0-9]|entries|PASS|FAIL)' $$log; } \
+	    | sed "s/^/$$name: /"; \
+	  echo "$$name: simulation exit $$status after $$((SECONDS - start)) s, log $$log"; \
+	  if [ $$status -eq 0 ] && [ "$$(grep '^$(5):' $$log | tail -n 1)" = '$(5): PASS' ]; then \
+	    echo 0; else echo 1; fi > $(1)/$$name.status; \
+	done
+endef
+
+# case_verdict(target, folder, runs, bench): the target's line from the statuses
+define case_verdict
+	@failed=""; \
+	for run in $(3); do \
+	  name=$${run%%:*}; \
+	  [ "$$(cat $(2)/$$name.status 2>/dev/null)" = 0 ] || failed="$$failed $$name"; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  echo "$(1): PASS every run ends with $(4): PASS"; \
+	else \
+	  echo "$(1): FAIL$$failed"; exit 1; \
+	fi
+endef
+
+check-core-reset: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(CORE_RESET_TB)
+	@rm -rf $(CHECKS_DIR)/core_reset
+	$(call case_sim,$(CHECKS_DIR)/core_reset,core_reset_tb,$(REV_RTL) $(MACRO_MODELS) $(REV_MODELS) $(CORE_RESET_TB),$(CORE_RESET_RUNS),core_reset)
+	$(call case_verdict,check-core-reset,$(CHECKS_DIR)/core_reset,$(CORE_RESET_RUNS),core_reset)
+
+# The runs at a latency of the entry count are above the tracker's bound
+# and only print their figures
+check-read-rate: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(READ_RATE_TB)
+	@rm -rf $(CHECKS_DIR)/read_rate
+	$(call case_sim,$(CHECKS_DIR)/read_rate,read_rate_tb,$(REV_RTL) $(MACRO_MODELS) $(REV_MODELS) $(READ_RATE_TB),$(READ_RATE_RUNS),read_rate)
+	$(call case_verdict,check-read-rate,$(CHECKS_DIR)/read_rate,$(READ_RATE_RUNS),read_rate)
+
+# Each case fails on a copy of the sources with its mend taken out. A bad
+# run passes only when the case's own verdict is FAIL for the listed run.
+.PHONY: check-core-reset-bad check-read-rate-bad
+
+CORE_RESET_BAD := tests/cases/fault_abort_waits_for_beats.patch:cut_posted_35 \
+                  tests/cases/fault_abort_waits_for_beats.patch:np_payload_35 \
+                  tests/cases/fault_completer_id_core_reset.patch:completer_id_35
+READ_RATE_BAD  := tests/cases/fault_read_slots_whole.patch:entries64_latency60
+
+# case_bad(folder, top, runs, bench, patch:run list, target)
+define case_bad
+	@rm -rf $(1)
+	@failed=""; \
+	for item in $(5); do \
+	  patch=$${item%%:*}; run=$${item#*:}; \
+	  dir=$(1)/$$(basename $$patch .patch)_$$run; \
+	  mkdir -p $$dir/rtl; \
+	  cp $(REV_RTL) $$dir/rtl/; \
+	  patch -s -p1 -d $$dir < $$patch || { failed="$$failed $$run"; continue; }; \
+	  files="$$(for f in $(REV_RTL); do echo $$dir/rtl/$$(basename $$f); done) $(MACRO_MODELS) $(REV_MODELS) $(2)"; \
+	  args=$$(for r in $(3); do [ "$${r%%:*}" = $$run ] && echo "$${r#*:}"; done); \
+	  printf '%s\n' $$files > $$dir/files.f; \
+	  $(CASE_SIM) -f $$dir/files.f -v $(CHECKS_DIR)/asap7_cells.v --top $$(basename $(2) .sv) \
+	    $$(echo "$$args" | tr ':' ' ') > $$dir/sim.log 2>&1; \
+	  verdict=$$(grep '^$(4): \(PASS\|FAIL\)' $$dir/sim.log | tail -n 1); \
+	  echo "$$run with $$(basename $$patch): $${verdict:-no verdict}"; \
+	  case "$$verdict" in "$(4): FAIL"*) ;; *) failed="$$failed $$run";; esac; \
+	done; \
+	if [ -z "$$failed" ]; then \
+	  echo "$(6): PASS every case fails on its bad copy"; \
+	else \
+	  echo "$(6): FAIL not caught:$$failed"; exit 1; \
+	fi
+endef
+
+check-core-reset-bad: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(CORE_RESET_TB)
+	$(call case_bad,$(CHECKS_DIR)/core_reset_bad,$(CORE_RESET_TB),$(CORE_RESET_RUNS),core_reset,$(CORE_RESET_BAD),check-core-reset-bad)
+
+check-read-rate-bad: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(READ_RATE_TB)
+	$(call case_bad,$(CHECKS_DIR)/read_rate_bad,$(READ_RATE_TB),$(READ_RATE_RUNS),read_rate,$(READ_RATE_BAD),check-read-rate-bad)
+
+# -----------------------------------------------------------------------------
 # Hold paths behind hold cells
 # -----------------------------------------------------------------------------
 
