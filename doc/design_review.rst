@@ -115,15 +115,22 @@ run is marked as such.
      - Back-to-back reads at a fabric latency of 48 cycles hold each of 48
        entries for 51 or 52 cycles, which gives about 930 lines per 1,000
        cycles.
-     - The entry is held from the edge that loads the REQ register to the
-       edge that captures the CompData, with allocation reusing a freed entry.
-       The specification states the bound L <= TRACKER_ENTRIES - 4, which the
-       bench measured. Freeing a read's entry at issue was not taken, since
-       the entry count is the measure of outstanding reads.
-     - ``phases`` and ``workload``, with reads at the bound of L = 31 for 35
-       entries and above it at L = 40 and L = 60.
-     - Pass. 1,000 lines per 1,000 cycles up to L = 31, 780 at L = 40 and 525
-       at L = 60, against 795 and 547 predicted.
+     - None that meets the requirement. The entry is held from the edge
+       that loads the REQ register to the edge that captures the CompData,
+       about L + 4 cycles, with allocation reusing a freed entry, so reads
+       sustain one line per cycle only up to L = TRACKER_ENTRIES - 4. A
+       hold of L + 2 would still miss 950 at L = TRACKER_ENTRIES below 38
+       entries. Freeing a read's entry at issue was not taken, since the
+       entry count is the measure of outstanding reads. The specification
+       (section 9.9) and the interface specification (section 8) state the
+       requirement at L = TRACKER_ENTRIES and the miss.
+     - ``phases`` and ``workload`` at L = TRACKER_ENTRIES (35), and
+       ``workload`` at L = 40 and 60; the project's read rate case at 35 and
+       64 entries.
+     - Open. 896 lines per 1,000 cycles at L = 35 for 4 KB and 64-byte reads
+       (889 in ``phases``), 793 at L = 40 and 543 at L = 60; 941 and 940 at
+       L = 64 with 64 entries. 1,000 up to L = TRACKER_ENTRIES - 4. The runs
+       and goals stand in the bench's pending list.
    * - DR-08
      - Major
      - Four 16-byte reads to one line each wait for the previous one, so the
@@ -871,3 +878,79 @@ The plan was changed as below. The ECOs' own delay cells on scan links
        revision's final DEF; ``check-hold-report-bad``.
      - Pass: 346, 347 and 348 hold cells on SI pins (limit 1,500), against
        9,316 in R25.
+
+8. Review of the core-loss abort and read slot changes
+======================================================
+
+The changes for a core reset with a TLP in transfer and for reserving read
+slots 16 lines at a time (specification, sections 1.5, 9.7 and 9.10;
+interface specification, sections 6.4, 7.3 and 8) were reviewed once from the
+requirements and the two documents alone. The findings and what was done are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 24 24 22 15
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+     - Result
+   * - DR-59
+     - Critical
+     - With ``pcie_cpl_ready`` low, a 64-line read starts with 16 lines and
+       stops at the queue head. If ``pending`` dropped it at its start, four
+       more one-beat MRds would be let in, one would wait at the decoder
+       output, and the posted TLPs behind it would stop for good.
+     - ``pending`` counts a non-posted TLP until it leaves the queue, which
+       a read started with 16 lines' slots does with its last line
+       (specification, section 9.10).
+     - ``check-core-reset``, case ``stopped_read``.
+     - See the release record.
+   * - DR-60
+     - Minor
+     - Lines replaced by a Completer Abort never leave on ``pcie_cpl_*``, so
+       by the text their slots would never be freed.
+     - The slots of lines that a CA replaces, or that are discarded after
+       it, are freed as the CA is sent (interface specification, section
+       6.4).
+     - ``core_reset`` and ``errors`` runs of the bench.
+     - Pass.
+   * - DR-61
+     - Minor
+     - Section 6.4 let the queue head start only after a posted TLP in
+       progress was finished, which after a core-side loss needs beats that
+       arrive only once ``pcie_rx_ready`` rises.
+     - Section 6.4 names the exception, and section 7.3 states that neither
+       the owed completions nor the rise wait for the rest of such a TLP.
+     - ``check-core-reset``, cases ``cut_posted`` and ``np_payload``;
+       ``check-core-reset-bad``.
+     - Pass; both fail on the sources without the change.
+   * - DR-62
+     - Minor
+     - The near-full condition counted side entries only once taken, which
+       happens at the start, after the sop, so it was not visible at the
+       ports.
+     - It counts every earlier accepted TLP that takes a side entry.
+     - The bench's order judgement in every run, which treats the order as
+       free while a CfgRd0 owes its completion. No run holds both side
+       entries through COMPLETER_ID changes.
+     - Pass for CfgRd0. The COMPLETER_ID part is not run.
+   * - DR-63
+     - Minor
+     - The age rule of section 6.9, the completion buffer's row of the
+       resource table and the causes of a low ``pcie_rx_np_ready`` in
+       section 2.1 did not allow for a read passed part-way.
+     - Each now does (interface specification, sections 2.1, 6.4 and 6.9).
+     - Documents only.
+     - Done.
+   * - DR-64
+     - Minor
+     - The tracker's rate was given with L + 4 in one place and L + 4.5 in
+       others, and the column of the read rate table named the bound for
+       1,000 lines as the bound for 950.
+     - L + 4.5 throughout, and the column is named for 1,000.
+     - Documents only.
+     - Done.

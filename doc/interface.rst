@@ -153,9 +153,11 @@ of a non-posted TLP only on an edge where ``pcie_rx_np_ready`` is high, and
 must let posted TLPs pass a non-posted TLP that waits for it, as the PCIe Base
 Specification, section 2.4.1, requires. ``pcie_rx_np_ready`` comes from a
 flip-flop. It is low while traffic is stopped by a reset (section 7) and while
-the bridge has no room for another non-posted TLP, which happens when
-completions are held back by ``pcie_cpl_ready`` or when more non-posted TLPs
-are outstanding than the completion descriptors allow (section 6.4).
+the bridge has no room for another non-posted TLP, which happens while
+NP_DEPTH non-posted TLPs wait to start or to cut their last line (section
+6.4), for example when completions are held back by ``pcie_cpl_ready`` or
+when more non-posted TLPs are outstanding than the completion descriptors
+allow.
 Back-pressure of ``pcie_rx_ready`` alone leaves it high. While the sender
 keeps this rule, ``pcie_rx_ready`` never waits for completion resources, so
 posted writes keep flowing whatever the completion stream does.
@@ -390,8 +392,8 @@ Read Requests). The first completion starts at the request's DW address. Each
 completion ends at the next naturally aligned boundary of the completion size
 or at the end of the request, whichever comes first. The completion size is
 Max_Payload_Size (register CONTROL.MPS), capped at 1 KB. The cap keeps a
-completion slot's hold time short enough for full-rate 4 KB reads, since a
-read starts only with the slots of all its lines free (section 6.4).
+completion slot's hold time short enough for full-rate 4 KB reads (section
+6.4).
 Every completion but the last therefore ends on a 64-byte boundary. The
 fields of each completion are formed as follows:
 
@@ -820,7 +822,8 @@ Resource                  Size        Taken by                Effect when full
 Skid buffer               2 beats     Every TLP beat          ``pcie_rx_ready`` low
 Request FIFO              16 lines    Every line request      Line cutting waits
 Write data buffer         64 lines    Every write line        Write line cutting waits
-Completion data buffer    128 lines   Every read line         The next non-posted TLP waits
+Completion data buffer    128 lines   Every read line         The next non-posted TLP waits,
+                                                              or a started read stops
 Completion descriptors    47 TLPs     Every non-posted TLP    The next non-posted TLP waits
 Completion side entries   2           Every CfgRd0, and the   The next non-posted TLP waits
                                       first non-posted TLP
@@ -836,11 +839,29 @@ REQ and TXDAT L-credits   15 each     Every flit              Flit waits
 Line requests are cut in stream order, except that a non-posted TLP that
 cannot start waits in a non-posted queue of NP_DEPTH (4) TLPs and lets later
 posted TLPs pass. A posted TLP whose first line has been cut is finished
-before the queue head starts. A non-posted TLP starts only when one completion
-descriptor, one side entry and, for a mapped MRd, the completion slots of all
-its lines are free, so a read that has started never waits for a slot.
+before the queue head starts, except after a core-side loss (section 7.3).
+A non-posted TLP starts only when one completion
+descriptor, one side entry and, for a mapped MRd, completion slots are free.
+A read starts with the slots of all its lines, or from the queue head with
+those of its next 16 lines. A read that started with 16 takes the next 16
+as it reaches them if they are free. Otherwise it stops there and stays at
+the queue head until they are free, and later posted TLPs pass the rest of
+it. A line never waits for a slot once its read has reached it.
 Non-posted TLPs start in stream order and never before an older posted TLP.
-Completion slots are freed as their lines leave on ``pcie_cpl_*``. A
+
+The order of a non-posted TLP and the posted TLPs after it is free only while
+a completion resource that it needs is near full. Otherwise it starts at once,
+and all its lines are cut before those of any later posted TLP. Near full
+means that, at the edge that takes its sop beat, 40 or more completions are
+owed, an earlier accepted TLP that takes a side entry (every CfgRd0, and the
+first non-posted TLP after each change of COMPLETER_ID) owes its completion,
+or the data lines owed plus its own lines exceed 112. Each
+completion of section 3.3 counts, and each 64-byte line of read data and the
+data of a CfgRd0 count as a data line. Both are owed until transferred on
+``pcie_cpl_*``.
+Completion slots are freed as their lines leave on ``pcie_cpl_*``, or, for
+the lines that a Completer Abort replaces or that are discarded after it, as
+the CA is sent. A
 descriptor and its side entry are given back when the TLP's last completion
 is formed, and up to 6 formed completions wait for ``pcie_cpl_ready`` without
 them. Completion resources and the non-posted queue hold up only non-posted
@@ -1009,7 +1030,8 @@ for write data: among write lines that may send their data (sections 6.2 and
 
 Age is the order in which line requests leave the request FIFO. This is the
 order of acceptance of section 6, except that the lines of a posted TLP that
-passes a waiting non-posted TLP (section 6.4) are older than that TLP's lines.
+passes a waiting non-posted TLP (section 6.4) are older than those lines of
+that TLP that had not been cut when it passed.
 Tracker entries are taken lowest first, so a TxnID says nothing about age.
 
 At the pins, a request counts as ready from the first cycle in which its own
@@ -1156,7 +1178,9 @@ alone in mid-traffic has the following outcome:
   crossed.
 * ``pcie_rx_ready`` rises no later than 32 ``clk_pcie`` cycles after the later
   of the release of ``rst_core_n`` and the transfer of the last completion owed
-  to requests accepted before it fell.
+  to requests accepted before it fell. Neither waits for the rest of a TLP
+  whose beats were still arriving when ``pcie_rx_ready`` fell. Those beats are
+  taken and dropped once it has risen.
 
 The first transfer accepted after the reset is handled with the settings in
 force before it. In the ECO revision this includes RO_ENABLE, because the
@@ -1173,23 +1197,29 @@ and a credit has been granted.
 The slice moves one 64-byte line per cycle in each direction, which is 64 GB/s
 at 1.0 GHz. Reads and writes share the one REQ channel and the single tracker
 allocation per cycle, so the figure holds for each direction alone, and mixed
-traffic shares one request per cycle. The figures below are those that the
-bench measures.
+traffic shares one request per cycle. Reads are required to sustain one line
+per cycle while the fabric read latency L is at most TRACKER_ENTRIES cycles.
+The design does not meet that requirement at L = TRACKER_ENTRIES, and the
+table gives the requirement and the bound that the design reaches. The
+figures below are those that the bench measures.
 
 ===================================================== ==================== =====================================
 Figure                                                Specified            Condition
 ===================================================== ==================== =====================================
 Write lines per 1,000 ``clk_core`` cycles             at least 950         4 KB posted writes, CompDBIDResp
-Read lines per 1,000 ``clk_core`` cycles              at least 950         4 KB reads, L at most the bound
+Read lines per 1,000 ``clk_core`` cycles              at least 950         4 KB reads, L = TRACKER_ENTRIES
+                                                      (not met)
 One-line read lines per 1,000 ``clk_core`` cycles     at least 950         Back-to-back 64-byte reads,
-                                                                           L at most the bound
+                                                      (not met)            L = TRACKER_ENTRIES
 Read and write lines together, per 1,000 cycles       at least             Alternating 4 KB writes and reads,
-                                                      128,000 / (131 + Lw) L at most the bound
+                                                      128,000 / (131 + Lw) L = TRACKER_ENTRIES
+                                                      (not met)
 REQ and TXDAT flits released by one Comp              within K + 8 cycles  K line reads and K write lines that
                                                       of the Comp          wait for one older write's Comp
 Write lines, separate DBIDResp and Comp               about 500            Two RXRSP flits per line
 Read header to first REQ flit                         at most 11 cycles    No contention, worst phase
-Fabric read latency L that sustains one line a cycle  TRACKER_ENTRIES - 4  31 cycles at 35 entries
+Fabric read latency L that sustains one line a cycle  TRACKER_ENTRIES      Reached: TRACKER_ENTRIES - 4,
+                                                      (not met)            31 cycles at 35 entries
 ===================================================== ==================== =====================================
 
 The read latency is counted in ``clk_core`` cycles from the ``clk_pcie`` edge
@@ -1202,12 +1232,28 @@ from the REQ flit to its CompData. An entry is allocated in the cycle its line
 request leaves the request FIFO, its REQ flit is on the pins two cycles
 later, and the entry can be allocated again two cycles after its CompData is
 on the pins. Each read therefore holds its entry for about L + 4 cycles, and
-reads sustain one line per cycle while L is at most TRACKER_ENTRIES - 4.
-Above the bound the read rate is about 1,000 x TRACKER_ENTRIES / (L + 4.5)
-lines per 1,000 cycles, for example 540 at L = 60 with 35 entries. The
-bench's phases run (testbench and RTL of commit 3df18d4) measured 1,000 up to
-L = 31, 944 at L = 33, 790 at L = 40 and 525 to 539 at
-L = 60.
+reads sustain one line per cycle only while L is at most TRACKER_ENTRIES - 4.
+Above that bound the read rate is about 1,000 x TRACKER_ENTRIES / (L + 4.5)
+lines per 1,000 cycles, for example 540 at L = 60 with 35 entries. At
+L = TRACKER_ENTRIES this is 886 with 35 entries and 934 with 64, against the
+950 that stands for one line per cycle. The shortfall is set by the entry's
+hold time alone. Even with a single register at each of the REQ and RXDAT
+ports an entry is held for L + 2 cycles, which stays below 950 at
+L = TRACKER_ENTRIES for every entry count below 38.
+
+The read rates measured at L = TRACKER_ENTRIES are listed below. The 35-entry
+figures are those of the bench's workload and phases runs, and the 64-entry
+figures those of the project's own read rate case.
+
+========== =================== ================== ================ =================
+Entries    4 KB reads          64-byte reads      Mixed, Lw = 8    1,000 up to
+========== =================== ================== ================ =================
+35         896 (889 phases)    896                871, bound 921   L = 31
+64         941                 940                not measured     L = 60
+========== =================== ================== ================ =================
+
+At or below L = TRACKER_ENTRIES - 4 both kinds of read run at 1,000 lines
+per 1,000 cycles at every supported entry count.
 
 Mixed traffic is bound by the rule of section 6.2 that a read line waits for
 the Comp of every older write line. At each change from writes to reads the
@@ -1222,9 +1268,10 @@ per cycle on each of REQ and TXDAT, so neither stream delays the other.
 
 Reads of one line follow the same bound. Each takes one completion
 descriptor from its start to its completion record, and TRACKER_ENTRIES + 12
-descriptors cover that round trip at L = TRACKER_ENTRIES - 4. The bench's
-workload run (RTL of this revision) measured 1,000 lines per 1,000 cycles for
-back-to-back 64-byte reads at L = 31, 793 at L = 40 and 543 at L = 60.
+descriptors cover that round trip up to L = TRACKER_ENTRIES - 4. At
+L = TRACKER_ENTRIES the descriptors alone would allow about
+1,000 x (TRACKER_ENTRIES + 12) / (L + 15) lines per 1,000 cycles, 940 with 35
+entries, and the tracker's lower rate binds first.
 
 The workload run prints the figures as ``FIGURE wr_lines_per_kcycle N``,
 ``FIGURE rd_lines_per_kcycle N``, ``FIGURE rd64_lines_per_kcycle N`` and

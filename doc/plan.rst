@@ -182,9 +182,10 @@ Non-posted TLPs therefore leave the decoder either straight into the split
 engine, when nothing waits and it can start them, or into a queue of NP_DEPTH
 entries. A queued TLP keeps its decoded fields, so it is cut with the windows
 that were in force when it was decoded. A non-posted TLP starts only when one
-completion descriptor (section 9.11) and, for a mapped read, the completion
-slots of all its lines are free, so a read that has started never waits for a
-slot. The queue
+completion descriptor (section 9.11) and, for a mapped read, completion slots
+are free (section 9.7). A read from the queue head may start with the slots
+of 16 of its lines, and it stops at the queue head when the next 16 are not
+free, so no line waits in the split engine for a slot. The queue
 head goes first whenever it can start, and a posted TLP at the decoder output
 is cut while the head waits. Because the queue is filled from the decoder in
 stream order, a non-posted TLP never starts before an older posted TLP, and
@@ -1102,17 +1103,23 @@ waiting for the rest of its completion of C bytes, and 4 to read the buffer
 and send the beat, about L + 16 + C/64 cycles. The builder waits for every
 line of a completion because a failing line replaces the whole completion.
 
-A read starts only when the slots of all its lines are free (section 1.5), so
-back-to-back 4 KB reads of 64 lines each can start one every 64 cycles only
-if a read's last slot is free again two reads later, 128 cycles after its
-first line was cut. The last line is cut 63 cycles after the first and holds
-its slot L + 16 + C/64 cycles, which gives L + C/64 <= 49. With C at 4,096
-bytes that would allow no fabric latency at all, so a completion is capped at
-1 KB whatever Max_Payload_Size is. At C = 1,024 the bound is L <= 33, which
-covers the read bound of L = 31 of section 9.9. The bench run ``read_mps``
-measures 1,000 lines per 1,000 cycles at MPS 1,024, 2,048 and 4,096 bytes
-(without the cap, 883 and 723 at the two larger sizes). The slot figures are
-estimates.
+A read that finds the slots of all its lines free takes them at its start.
+Otherwise a read at the queue head starts once 16 slots are free, and takes
+16 more each time it reaches the end of those it holds, if they are free.
+When they are not, the read stops and stays at the queue head, and posted
+TLPs pass it, so no line waits in the split engine and no posted TLP waits
+for a completion slot. At one line per cycle the lines cut in the last
+L + 16 + C/64 cycles hold slots, and the next 16 are free while that count
+is at most 128 - 16. This gives L + C/64 <= 96. With C at 4,096 bytes that
+allows L = 32, so a completion is capped at 1 KB whatever Max_Payload_Size
+is. At C = 1,024 the bound is L <= 80, above the tracker's bound at every
+supported entry count (section 9.9). A read that needed the slots of all 64
+lines at once could start only when the read two ahead of it had left,
+which gives L + C/64 <= 49 and held 4 KB reads with 64 entries to 815 lines
+per 1,000 cycles at L = 60. The bench run ``read_mps`` measures 1,000 lines
+per 1,000 cycles at MPS 1,024, 2,048 and 4,096 bytes with 35 entries, and the
+project's read rate case 1,000 with 64 entries at L = 60. The slot figures
+are estimates.
 
 Reads of one line need few slots but one completion descriptor each, and the
 descriptors are sized for them in section 9.11.
@@ -1133,27 +1140,32 @@ first, at about Lw = 28. Both bounds are estimates.
 9.9 Tracker entries
 -------------------
 
-A read entry is allocated in the cycle its line request leaves the request
-FIFO. Its REQ flit is on the pins two cycles later, and the entry can be
-allocated again two cycles after its CompData is on the pins. At a fabric
-latency L at the pins each read therefore holds its entry for about L + 4
-cycles, and reads sustain one line per cycle while L <= TRACKER_ENTRIES - 4,
-which is 31 cycles at 35 entries. Above the bound the rate is about
-1,000 x TRACKER_ENTRIES / (L + 4) lines per 1,000 cycles. The estimate before
-the RTL counted L + 2, from the edge that loads the REQ flit register.
+The requirements ask for one read line per cycle while the fabric latency L
+is within the tracker entry count. A read entry is allocated in the cycle
+its line request leaves the request FIFO. Its REQ flit is on the pins two
+cycles later, and the entry can be allocated again two cycles after its
+CompData is on the pins. At a fabric latency L at the pins each read
+therefore holds its entry for about L + 4 cycles, and reads sustain one line
+per cycle only while L <= TRACKER_ENTRIES - 4, which is 31 cycles at 35
+entries. Above that bound the rate is about 1,000 x TRACKER_ENTRIES / (L + 4.5)
+lines per 1,000 cycles, 886 at L = TRACKER_ENTRIES with 35 entries and 934
+with 64, so the requirement is missed at its own point. A hold of L + 2, with
+one register at each port, would still give less than 950 at
+L = TRACKER_ENTRIES below 38 entries.
 
-The read rates measured by the bench's phases and workload runs with the RTL
-of commit da4a074 are listed below against that prediction.
+The rates of back-to-back 64-byte reads with 35 entries, measured by the
+bench's workload run, are listed below against that prediction.
 
 =============== ============ ============
 L (cycles)      Predicted    Measured
 =============== ============ ============
-Up to 31        1,000        1,000
-40              795          780
-60              547          525
+35              886          896
+40              787          793
+60              543          543
 =============== ============ ============
 
-Above the bound the measured rates are 2% to 4% below the prediction.
+4 KB reads run at 896 at L = 35. The project's read rate case measures 1,000
+up to L = 31 with 35 entries and up to L = 60 with 64, and 941 at L = 64.
 
 
 9.10 Non-posted queue
@@ -1168,7 +1180,8 @@ is high, and the flag is formed as follows.
     pcie_rx_np_ready <= traffic_en && (pending + arrival + pcie_rx_np_ready < NP_DEPTH)
 
 ``pending`` counts non-posted TLPs from the cycle after their sop beat is in
-the input register to the cycle after they start in the split engine, and
+the input register to the cycle after they leave the queue, which a read
+that starts with only 16 lines' slots does with its last line, and
 ``arrival`` is 1 while a newly taken non-posted sop beat is in the input
 register. When the flag for the next cycle is formed, at most two taken TLPs
 are missing from ``pending``: the one in the input register and one that the
