@@ -907,8 +907,12 @@ listed below.
      - ``pending`` counts a non-posted TLP until it leaves the queue, which
        a read started with 16 lines' slots does with its last line
        (specification, section 9.10).
-     - ``check-core-reset``, case ``stopped_read``.
-     - See the release record.
+     - ``check-core-reset``, case ``stopped_read``, with 104 slots held
+       and ``pcie_cpl_ready`` low; ``check-core-reset-bad`` with a queue
+       flag that admits one TLP more.
+     - Pass: the 4 KB read stops after 16 lines, the fourth MRd is held
+       out, and all eight 4 KB writes pass within 532 cycles. The bad copy
+       fails (no write passes in 2,000 cycles).
    * - DR-60
      - Minor
      - Lines replaced by a Completer Abort never leave on ``pcie_cpl_*``, so

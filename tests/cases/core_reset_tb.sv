@@ -957,6 +957,182 @@ module core_reset_tb
   endtask
 
   // ---------------------------------------------------------------------------
+  // Case stopped_read
+  // ---------------------------------------------------------------------------
+
+  // Older reads hold 104 of the 128 completion slots while pcie_cpl_ready is
+  // held low, so a 4 KB read behind them starts with 16 lines and stops at
+  // the head of the non-posted queue. Four one-line reads and eight 4 KB
+  // writes follow, and the writes must pass whatever non-posted TLP waits.
+  localparam int HELD_SLOTS   = 104;
+  localparam int SHORT_READS  = 4;
+  localparam int HELD_WRITES  = 8;
+  localparam int POSTED_LIMIT = 2000;
+  localparam int LONG_LINES   = 64;
+  localparam int STARTED_MIN  = 16;
+
+  // Inbound transfers seen at the pins
+  bit          np_watch     = 0;
+  bit          in_posted    = 0;
+  int unsigned posted_ends  = 0;
+  int unsigned cpl_beats    = 0;
+  int unsigned np_low_edges = 0;
+
+  always @(posedge clk_pcie) begin
+    if (rst_pcie_n && pcie_rx_valid && pcie_rx_ready) begin
+      if (pcie_rx_sop) begin
+        in_posted = !answered(pcie_rx_hdr);
+        if (np_watch && !in_posted && !pcie_rx_np_ready) begin
+          record_error($sformatf("non-posted sop %h taken while pcie_rx_np_ready was low",
+                                 pcie_rx_hdr[63:0]));
+        end
+      end
+      if (pcie_rx_eop && in_posted) begin
+        posted_ends++;
+      end
+    end
+    if (rst_pcie_n && pcie_cpl_valid && pcie_cpl_ready) begin
+      cpl_beats++;
+    end
+    if (np_watch && !pcie_rx_np_ready) begin
+      np_low_edges++;
+    end
+  end
+
+  function automatic int lines_issued(logic [35:0] page);
+    int count;
+    count = 0;
+    foreach (req_loaded[line]) begin
+      if (line[41:6] == page) count++;
+    end
+    return count;
+  endfunction
+
+  // With after_stop set, the one-line reads and the writes are queued once
+  // the 4 KB read has issued its first 16 lines. Otherwise they are queued
+  // with it.
+  task automatic stopped_read(bit after_stop, int part);
+    logic [63:0] region_a;
+    logic [63:0] region_b;
+    logic [63:0] region_c;
+    logic [63:0] long_addr;
+    logic [41:0] long_line;
+    int          short_tags [SHORT_READS];
+    int unsigned reads;
+    int unsigned posted_start;
+    int unsigned beats_start;
+    int unsigned passes;
+    int          issued;
+    int          taken;
+    int          waited;
+    bit          done;
+    case_name = after_stop ? "stopped_read after the stop" : "stopped_read behind the read";
+    region_a  = WIN_A_BASE + 64'(part) * 64'h10_0000;
+    region_b  = WIN_B_BASE + 64'(part) * 64'h10_0000;
+    region_c  = WIN_C_BASE + 64'(part) * 64'h10_0000;
+    long_addr = region_a + 64'h8000;
+    long_line = chi_line(long_addr, WIN_A_BASE, WIN_A_CHI);
+
+    u_host.cpl_hold = 0;
+    restart();
+    np_watch = 1;
+    setup(done);
+    if (!done) return;
+
+    // Older reads that take their slots at once
+    u_host.cpl_hold     = 1;
+    u_home.read_latency = QUICK_READ;
+    reads = u_home.read_req_count;
+    for (int i = 0; i < 6; i++) begin
+      void'(send_read(region_a + 64'(i) * 64'h1000, 256, "MRd 1 KB", END_DATA));
+    end
+    void'(send_read(region_a + 64'h6000, 128, "MRd 512 B", END_DATA));
+    waited = 0;
+    while (u_home.read_req_count - reads < HELD_SLOTS) begin
+      @(negedge clk_core);
+      if (++waited > wait_limit) begin
+        record_error($sformatf("%0d of the %0d older read lines issued within %0d clk_core cycles",
+                               u_home.read_req_count - reads, HELD_SLOTS, wait_limit));
+        return;
+      end
+    end
+
+    // 4 KB read that stops at the queue head
+    req_loaded.delete();
+    void'(send_read(long_addr, 1024, "MRd 4 KB", END_DATA));
+    if (after_stop) begin
+      waited = 0;
+      while (lines_issued(long_line[41:6]) < STARTED_MIN) begin
+        @(negedge clk_core);
+        if (++waited > wait_limit) begin
+          record_error($sformatf("%0d lines of the 4 KB read issued within %0d clk_core cycles",
+                                 lines_issued(long_line[41:6]), wait_limit));
+          return;
+        end
+      end
+      core_cycles(100);
+    end
+
+    // One-line reads, then the writes that must pass them
+    for (int i = 0; i < SHORT_READS; i++) begin
+      short_tags[i] = send_read(region_b + 64'(i) * 64'h40, 1, $sformatf("MRd 1 DW M%0d", i + 1),
+                                END_DATA);
+    end
+    posted_start     = posted_ends;
+    beats_start      = cpl_beats;
+    passes           = u_host.passes;
+    np_low_edges     = 0;
+    u_host.stall_max = 0;
+    for (int i = 0; i < HELD_WRITES; i++) begin
+      send_write(region_c + 64'(i) * 64'h1000, 1024);
+    end
+    waited = 0;
+    while (posted_ends - posted_start < HELD_WRITES && waited < POSTED_LIMIT) begin
+      @(negedge clk_pcie);
+      waited++;
+    end
+    $display("%s: %0d of %0d writes taken in %0d clk_pcie cycles with pcie_cpl_ready low, pcie_rx_ready low at most %0d cycles in a row with a beat offered, %0d posted TLPs passed a waiting read",
+             case_name, posted_ends - posted_start, HELD_WRITES, waited, u_host.stall_max,
+             u_host.passes - passes);
+    if (posted_ends - posted_start < HELD_WRITES) begin
+      record_error($sformatf("%0d of %0d writes not taken within %0d clk_pcie cycles while pcie_cpl_ready was low, %0d beats waiting, pcie_rx_ready %b, pcie_rx_np_ready %b",
+                             HELD_WRITES - (posted_ends - posted_start), HELD_WRITES,
+                             POSTED_LIMIT, u_host.source.pending_beats(), pcie_rx_ready,
+                             pcie_rx_np_ready));
+    end
+
+    // Where the 4 KB read stands before the release
+    pcie_cycles(200);
+    issued = lines_issued(long_line[41:6]);
+    taken  = 0;
+    foreach (short_tags[i]) begin
+      taken += requests[short_tags[i]].accepted;
+    end
+    $display("%s: %0d of the %0d lines of the 4 KB read issued before pcie_cpl_ready rose, %0d of %0d one-line reads taken, pcie_rx_np_ready low on %0d of the clk_pcie edges since the writes were queued",
+             case_name, issued, LONG_LINES, taken, SHORT_READS, np_low_edges);
+    if (issued < STARTED_MIN || issued >= LONG_LINES) begin
+      record_error($sformatf("the 4 KB read issued %0d lines with pcie_cpl_ready low, so it never stopped at the queue head",
+                             issued));
+    end
+    if (cpl_beats != beats_start) begin
+      record_error($sformatf("%0d completion beats taken while pcie_cpl_ready was held low",
+                             cpl_beats - beats_start));
+    end
+
+    // Release and drain
+    u_host.cpl_hold = 0;
+    settle("after pcie_cpl_ready rose", done);
+    if (done) begin
+      $display("%s: every request completed", case_name);
+    end
+  endtask
+
+  task automatic run_stopped_read();
+    stopped_read(0, 0);
+    stopped_read(1, 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -976,6 +1152,7 @@ module core_reset_tb
       "cut_posted":   run_cut_posted();
       "np_payload":   run_np_payload();
       "completer_id": run_completer_id();
+      "stopped_read": run_stopped_read();
       default: begin
         case_name = test;
         record_error("no such case");
