@@ -234,7 +234,8 @@ $(REV_DIR)/src/tb/%.sv: $(REV_DIR)/src/design.json ;
 CORE_RESET_RUNS := cut_posted_35:+test=cut_posted:-pvalue+TRACKER_ENTRIES=35 \
                    np_payload_35:+test=np_payload:-pvalue+TRACKER_ENTRIES=35 \
                    completer_id_35:+test=completer_id:-pvalue+TRACKER_ENTRIES=35 \
-                   cut_posted_64:+test=cut_posted:-pvalue+TRACKER_ENTRIES=64
+                   cut_posted_64:+test=cut_posted:-pvalue+TRACKER_ENTRIES=64 \
+                   stopped_read_35:+test=stopped_read:-pvalue+TRACKER_ENTRIES=35
 READ_RATE_RUNS  := entries64_latency60:+latency=60:-pvalue+TRACKER_ENTRIES=64 \
                    entries35_latency31:+latency=31:-pvalue+TRACKER_ENTRIES=35 \
                    entries64_latency64:+latency=64:-pvalue+TRACKER_ENTRIES=64 \
@@ -293,7 +294,8 @@ check-read-rate: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(READ_RAT
 
 CORE_RESET_BAD := tests/cases/fault_abort_waits_for_beats.patch:cut_posted_35 \
                   tests/cases/fault_abort_waits_for_beats.patch:np_payload_35 \
-                  tests/cases/fault_completer_id_core_reset.patch:completer_id_35
+                  tests/cases/fault_completer_id_core_reset.patch:completer_id_35 \
+                  tests/cases/fault_np_ready_one_more.patch:stopped_read_35
 READ_RATE_BAD  := tests/cases/fault_read_slots_whole.patch:entries64_latency60
 
 # case_bad(folder, top, runs, bench, patch:run list, target)
