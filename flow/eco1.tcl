@@ -134,6 +134,7 @@ foreach drive $relaxed_drives {
   $relaxed_write setPlacementStatus PLACED
 }
 
+hold_new_flops eco1
 set moved [legalize_cells $eco_cells]
 
 # The late picker's paths from the entries' flags gain the two gates: the

@@ -20,6 +20,7 @@ source $::env(ECO_PATCH)
 # -----------------------------------------------------------------------------
 
 place_cells $eco_cells
+hold_new_flops eco2
 set moved [legalize_cells $eco_cells]
 report_cells "ECO 2" $eco_cells $moved
 

@@ -236,7 +236,7 @@ proc keep_scan_links {readers source prefix} {
   set cells {}
   foreach iterm $readers {
     set inst [$iterm getInst]
-    if {![regexp {^(BUF|INV|HB)} [master_of $inst]]} {
+    if {![regexp {^(BUF|INV|CKINV|HB)} [master_of $inst]]} {
       continue
     }
     set output [pin_net $inst Y]
@@ -252,7 +252,7 @@ proc keep_scan_links {readers source prefix} {
     if {[llength $links] == 0} {
       continue
     }
-    set master [expr {[string match INV* [master_of $inst]] ? "INVx1_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
+    set master [expr {[regexp {^(INV|CKINV)} [master_of $inst]] ? "INVx1_ASAP7_75t_R" : "HB1xp67_ASAP7_75t_R"}]
     set name ${prefix}_scan_link_[llength $cells]
     set cell [new_cell $master $name A $source Y ${name}_y]
     foreach link $links {
@@ -265,7 +265,8 @@ proc keep_scan_links {readers source prefix} {
 }
 
 
-# The scan input pins that a net reaches, directly or through repeaters
+# The scan input pins that a net reaches, directly or through repeaters.
+# Timing repair may also use a clock inverter (CKINVDC) on a data net.
 proc chain_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -275,7 +276,7 @@ proc chain_loads {net} {
     set inst [$iterm getInst]
     if {[[$iterm getMTerm] getName] eq "SI"} {
       lappend loads $iterm
-    } elseif {[regexp {^(BUF|INV|HB)} [master_of $inst]]} {
+    } elseif {[regexp {^(BUF|INV|CKINV|HB)} [master_of $inst]]} {
       set output [[$inst findITerm Y] getNet]
       if {$output ne "NULL"} {
         lappend loads {*}[chain_loads $output]
@@ -329,6 +330,22 @@ proc trace_chains {} {
     dict set chain_flops $index $flops
     dict set chain_clock $index [clock_root [pin_net [lindex $flops 0] CLK]]
     puts "eco: chain $index [dict get $chain_clock $index] [llength $flops] flops"
+  }
+
+  # A chain that the walk loses would look short and take the new flops
+  set traced 0
+  dict for {index flops} $chain_flops {
+    incr traced [llength $flops]
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    set scan_input [$inst findITerm SI]
+    if {[string match SDFH* [master_of $inst]] && [$scan_input getNet] ne "NULL"} {
+      incr scan_flops
+    }
+  }
+  if {$traced != $scan_flops} {
+    utl::error FLW 122 "ECO: the chains hold $traced of $scan_flops scan flops"
   }
 }
 
@@ -448,6 +465,58 @@ proc delay_link {name scan_in target} {
       [$flop getName] $slack $master $target]
   }
   return [list $cell $slack]
+}
+
+# hold_new_flops(prefix): the data input of each new flop whose fast-corner
+# hold slack is short of its link target gets a delay cell, as a scan link
+# does. A new flop takes the clock leaf of its template, and a short path
+# between two new flops on leaves that part early (a synchronizer's two
+# stages) has no repair of the base's behind it.
+proc hold_new_flops {prefix} {
+  global eco_flops scan_delay_cells scan_hold_margin
+  if {![info exists eco_flops]} {
+    return
+  }
+  estimate_parasitics -placement
+  set added 0
+  foreach pair $eco_flops {
+    set flop [lindex $pair 0]
+    set data_in [$flop findITerm D]
+    set ends [find_timing_paths -path_delay min -corner fast -to [get_pins [$flop getName]/D]]
+    if {[llength $ends] == 0} {
+      puts "eco: data input of [$flop getName] has no hold check, a crossing"
+      continue
+    }
+    set slack [expr {[[lindex $ends 0] slack] * 1e12}]
+    set driver [driver_inst [$data_in getNet]]
+    set target [expr {$driver eq "NULL" ? $scan_hold_margin : [link_target $driver $flop]}]
+    if {$slack >= $target} {
+      continue
+    }
+    set name ${prefix}_data_hold_$added
+    set cell [new_cell [lindex $scan_delay_cells 0] $name A [$data_in getNet] Y ${name}_y]
+    $cell setLocation {*}[$flop getLocation]
+    $cell setPlacementStatus PLACED
+    reconnect $data_in [pin_net $cell Y]
+    set before $slack
+    foreach master $scan_delay_cells {
+      $cell swapMaster [[ord::get_db] findMaster $master]
+      estimate_parasitics -placement
+      set slack [expr {[[lindex [find_timing_paths -path_delay min -corner fast \
+        -to [get_pins [$flop getName]/D]] 0] slack] * 1e12}]
+      if {$slack >= $target} {
+        break
+      }
+    }
+    if {$slack < $target} {
+      utl::error FLW 124 [format "ECO: data input of %s holds %.1f ps behind %s, short of %.1f ps" \
+        [$flop getName] $slack $master $target]
+    }
+    puts [format "eco: data input of %s held from %.1f to %.1f ps by %s" \
+      [$flop getName] $before $slack $master]
+    incr added
+  }
+  puts "eco: $added delay cells on data inputs of new flops"
 }
 
 # Nets of the scan_en tree that drive fewer loads than the tree's limit and

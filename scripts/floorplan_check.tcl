@@ -393,8 +393,9 @@ if {[file normalize $scan_def] ne [file normalize $::env(PLACED_DEF)]} {
   set block [ord::get_db_block]
 }
 
+# Timing repair may also use a clock inverter (CKINVDC) on a data net
 proc is_repeater {inst} {
-  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
 }
 
 proc single_output {inst} {
