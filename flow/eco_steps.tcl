@@ -493,7 +493,7 @@ proc hold_new_flops {prefix} {
     if {$slack >= $target} {
       continue
     }
-    set name ${prefix}_data_hold_$added
+    set name data_hold_${prefix}_$added
     set cell [new_cell [lindex $scan_delay_cells 0] $name A [$data_in getNet] Y ${name}_y]
     $cell setLocation {*}[$flop getLocation]
     $cell setPlacementStatus PLACED

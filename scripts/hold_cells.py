@@ -32,9 +32,10 @@ LEF_FILES = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")] +
 
 # Hold repair names its cells hold<N>, and an ECO patch that copies one
 # keeps the name behind the revision's prefix. The ECOs name their delay
-# cells on scan links scan_entry_* and scan_hold_*.
+# cells on scan links scan_entry_* and scan_hold_*, and those on the data
+# inputs of new flops data_hold_*.
 SCAN_LINK_PREFIXES = ("scan_entry", "scan_hold")
-HOLD_PREFIXES = ("hold", "eco1_hold", "eco_hold") + SCAN_LINK_PREFIXES
+HOLD_PREFIXES = ("hold", "eco1_hold", "eco_hold", "data_hold") + SCAN_LINK_PREFIXES
 CLASSES = [
     ("si", "SI of a scan flop"),
     ("macro", "register-file macro input"),
@@ -414,8 +415,10 @@ figures = {
         "by_pin": {key: {"cells": entry["cells"], "area_um2": round(entry["area_um2"], 3)}
                    for key, entry in by_class.items()},
         "several_pins": several,
-        "hold_repair": sum(1 for cell in hold_cells if not cell.startswith(SCAN_LINK_PREFIXES)),
+        "hold_repair": sum(1 for cell in hold_cells
+                           if not cell.startswith(SCAN_LINK_PREFIXES + ("data_hold",))),
         "scan_link_eco": sum(1 for cell in hold_cells if cell.startswith(SCAN_LINK_PREFIXES)),
+        "data_input_eco": sum(1 for cell in hold_cells if cell.startswith("data_hold")),
     },
     "scan": {
         "scan_flops": len(scan_flops),
@@ -436,6 +439,7 @@ for master, entry in figures["hold_cells"]["by_master"].items():
 print(f"  {'total':<30} {len(hold_cells):>7} {total_area:>10.2f}")
 print(f"  {'from hold repair':<30} {figures['hold_cells']['hold_repair']:>7}")
 print(f"  {'on ECO scan links':<30} {figures['hold_cells']['scan_link_eco']:>7}")
+print(f"  {'on ECO data inputs':<30} {figures['hold_cells']['data_input_eco']:>7}")
 print()
 print(f"  {'pin fed':<30} {'cells':>7} {'area um2':>10}")
 for key, label in CLASSES:
