@@ -840,7 +840,7 @@ The plan was changed as below. The ECOs' own delay cells on scan links
        are put into one order, which is cut into chains, so a chain may end
        inside a leaf. ECO flops go to the shortest chains of their clock.
      - ``scan_balance`` on the base, ECO 1 and both ECOs in the release run.
-     - Pass: clk_pcie 1,249 to 1,250 and clk_core 1,163 to 1,164 flops on
+     - Pass: clk_pcie 1,250 to 1,251 and clk_core 1,163 to 1,164 flops on
        the base.
    * - DR-56
      - Major

@@ -624,7 +624,7 @@ data synchronizer (70 flip-flops, 71 in the ECO revision) and the 4
 asynchronously reset flip-flops of the two reset synchronizers, which have
 no scan equivalent in the kit. The
 two clocked stages behind each reset synchronizer are on the chains. After
-scan insertion, 19,474 flip-flops of the base are scan flip-flops.
+scan insertion, 19,487 flip-flops of the base are scan flip-flops.
 
 The 16 chains are first stitched by location on a first global placement, in
 stripes from west to east, so that placement sees them. They are shared
