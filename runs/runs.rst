@@ -108,3 +108,11 @@ have ended after the time set for landing. R33, both ECOs whole with
 ``--release``, and the own checks of the target ran in a second fresh clone
 of the same commit, which rebuilt the same layouts. Global route ends with
 no overflow.
+
+R34 to R36 follow the mends of release 2.2 (a core reset with a TLP in
+transfer, the completer ID over a core reset, read slots taken 16 lines at
+a time) on the same outline, with the testbench that measures reads at a
+fabric read latency equal to the tracker entry count. Each is a whole
+sign-off with ``--record``, one at a time, on the layouts built in the
+project's folder; none signs off, because the workload run misses that
+read rate (``runs/r34_r36_core_reset_slots.rst``).
