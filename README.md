@@ -5,21 +5,20 @@ the coherent mesh of a server SoC. It takes TLPs from the controller's
 transaction layer on a 512-bit stream, cuts them into 64-byte line requests,
 keeps PCIe producer-consumer order and same-line hazards, and issues the lines
 on an AMBA CHI request-node port. Read data returns as in-order completions.
-The block is built in ASAP7 at 1.0 GHz as one flat level of about 58,000 cells
+The block is built in ASAP7 at 1.0 GHz as one flat level of about 59,000 cells
 and 18 register-file macros. Two functional ECOs follow on the routed base:
 Relaxed Ordering for posted writes behind a configuration bit (ECO 1), and
 allocation of snoopable lines only with a TPH hint (ECO 2).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed base layout of release 2.1 (runs R28 and R31,
-`make doc-picture`), with the routing dimmed and the PCIe and CHI ports
-marked on the west and east edges. The spine holds the write-buffer macros
-W0 to W7 (fakeregfile_64x64) in the north and the completion-buffer macros
-C0 to C7 (fakeregfile_128x64) in the south, and the tracker payload macros
-REQ and DAT (fakeregfile_64x64) stand in the east. The ECO revisions keep
-this placement and add 256 cells (207 for ECO 1, 49 for ECO 2), resize and
-move none.
+The picture is the routed base layout of run R34 (`make doc-picture`), with
+the routing dimmed and the PCIe and CHI ports marked on the west and east
+edges. The spine holds the write-buffer macros W0 to W7 (fakeregfile_64x64)
+in the north and the completion-buffer macros C0 to C7 (fakeregfile_128x64)
+in the south, and the tracker payload macros REQ and DAT (fakeregfile_64x64)
+stand in the east. The ECO revisions keep this placement and add 254 cells
+(212 for ECO 1, 42 for ECO 2), resize and move none.
 
 ## Releases
 
@@ -31,16 +30,23 @@ made here and are not part of a received copy.
 | 1.0 | d7d9cb4 | R13 to R15 (release run on 3990ab9) | floorplan utilization 51.14% of the outline of RTL freeze, against the floorplan check's 50% |
 | 1.1 | 2807541 | R19 to R21 (release run on 1dff63f), with the record of R16 to R18 | nothing |
 | 2.0 | b710482 | R25 to R27 (release run on b5661df), with the record of R22 to R24 | nothing |
-| 2.1 | 92e14d2 (tag v2.1) | R31 to R33 (release run on 08f2ce9), with the record of R28 to R30 | the register-file clock pins' arrival against release 2.0 (`signoff/pending`) |
+| 2.1 | 92e14d2 (tag v2.1) | R31 to R33 (release run on 08f2ce9), with the record of R28 to R30 | the register-file clock pins' arrival against release 2.0 |
+| 2.2, not signed off | 5273816 | R34 to R36 (whole sign-offs with `--record`) | reads at a fabric read latency equal to the tracker entry count, and every check that takes its input from the workload run that misses it; the register-file clock pins' arrival against release 2.0 |
 
-Release 2.1 gates each of the 36 register-file clock pins by its port's own
-enable, so that a pin sees an edge only in a cycle in which its port reads
-or writes (specification, sections 4.3 and 8.5), and stitches the scan
-chains again on the built clock tree, so that a hop between two flops stays
-on one leaf net or is judged by its fast-corner hold slack (specification,
-section 7). Release 2.0 made the tracker's REQ and TXDAT picks oldest first
-(interface specification, section 6.9; specification, section 10.2). Every
-revision carries these changes.
+Release 2.2 mends three defects of release 2.1 in one RTL change, laid out
+once: a core reset while a TLP is still arriving no longer leaves a request
+unanswered and `pcie_rx_ready` low for good (interface specification,
+section 7.3); the completion scan's copies of COMPLETER_ID keep their value
+over a core reset, so the first non-posted TLP after one takes no side
+entry it does not need (section 6.4); and a read takes its completion
+slots 16 lines at a time when it cannot take all of them, so 4 KB reads
+with 64 tracker entries keep one line per cycle up to L = 60 (section 6.4;
+specification, section 9.7). Its testbench measures every read figure at
+a fabric read latency equal to the tracker entry count, the requirement's
+point, which the design misses (below). Release 2.1 gated each
+register-file clock pin by its port's own enable and stitched the scan
+chains on the built clock tree, and release 2.0 made the tracker's picks
+oldest first. Every revision carries these changes.
 
 Release 1.0 stays buildable at its commit: a fresh clone of d7d9cb4 rebuilt
 its base with `make final gds` on 8 threads to a final DEF byte for byte
@@ -49,123 +55,121 @@ comparison, because the locked die-area goal changed after it (from at most
 28,424 to at most 30,262 um2). Release 1.1 stays buildable at its commit:
 a fresh clone of 2807541 rebuilt its base with `make final gds` on 8
 threads to the final DEF of R16 and R19 (MD5 d0b1d084...). Release 2.0
-stays buildable at its commit: a fresh clone of b710482 rebuilt its base,
-ECO 1 and both ECOs with `make final eco1 eco` on 8 threads to the final
-DEFs of R25 to R27 byte for byte (MD5 12ace7c0..., 86090961...,
-885b27f4...). Each release's record in `runs/signoff.csv` is that of its
-own commit, so a release run of an older commit compares against its own
-figures.
+stays buildable at its commit: a fresh clone of b710482 rebuilt its base
+with `make final` on 4 threads to the final DEF of R25 byte for byte (MD5
+12ace7c0...), for the clock comparison below. Release 2.1's commit rebuilt
+its base with `make final` in the project's folder to the final DEF of R31
+byte for byte (MD5 0c463131...). Each release's record in
+`runs/signoff.csv` is that of its own commit, so a release run of an older
+commit compares against its own figures; a later commit's testbench,
+locked limits and pending list are not those of an older commit.
 
 ## Targets and results
 
-Release 2.1 is signed off: its release run was `make signoff` with
-`--release` in a fresh clone of commit 08f2ce9 with an empty `build/`. It
-rebuilt every revision (the same final DEFs as the record runs R28 to R30)
-and gave **SIGNOFF PASS** with `--release` for the base (R31) and ECO 1
-alone (R32), 30 checks passed in each, with the lock compared and every
-figure within 2% of the record. Its timing audit took 52 minutes a
-revision, so its sign-off of the revision with both ECOs would have ended
-after the time set for landing, and the run was stopped there. A second
-fresh clone of the same commit, with an empty `build/` of its own, rebuilt
-the same three layouts byte for byte, gave **SIGNOFF PASS** with
-`--release` for the revision with both ECOs (R33), and ran the project's own
-checks of the target on all three layouts, all passing: floorplan (48.17%
-at the floorplan, the base's scan items on its final DEF, a scan-enable
-fanout of at most 32), reset paths, four-state reset, scan shift of all 16
-chains of each final netlist, clocks (every register-file clock pin behind
-its own gate, skew at most 89.1 ps), the equivalence of each final netlist
-with its RTL, the link handshake, the hand-off views and the hold-cell
-report of the base, ECO 1 and both ECOs, and the bad cases of the base's
-final-view checks. `signoff/pending` holds one row of the project's own
-(below), which the sign-off does not judge. The commit named for release
-2.1 differs from 08f2ce9 only in documents and run records.
+Release 2.2 is **not signed off**. Each revision's whole sign-off (R34
+base, R35 ECO 1, R36 both ECOs) gives SIGNOFF OPEN at best, because the
+workload and phases runs of the testbench miss one line per cycle for reads
+at L = TRACKER_ENTRIES, and the sign-off takes coverage, mutants, the
+workload's power and static drop and the workload's figures only from runs
+that pass, and repeats the failing runs on the netlists. Those items stand
+in `tb/pending`. R35 and R36 give SIGNOFF OPEN with 22 checks passed each,
+open only bench, coverage, mutants, gatesim, power, ir and goals. R34 ran
+before those rows and the fault case's new run were written and gave
+SIGNOFF FAIL on those items alone, with its other 21 checks passed. The
+project's own checks pass on all three layouts: floorplan (48.32% at the
+floorplan, the scan items on each final DEF, a scan-enable fanout of at
+most 32), reset paths, four-state reset, scan shift of all 16 chains of
+each final netlist, clocks (every register-file clock pin behind its own
+gate, skew at most 72.0 ps), the equivalence of each final netlist with its
+RTL, the link handshake, the core reset and read rate cases, the hand-off
+views and the hold-cell report of the base, ECO 1 and both ECOs, and the bad
+cases of the base's final-view checks and of the new cases.
 
-| Target | Specified | Base (R31) | ECO 1 (R32) | Both ECOs (R33) |
+| Target | Specified | Base (R34) | ECO 1 (R35) | Both ECOs (R36) |
 |---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +60.3 ps func, +197.8 ps shift | +51.4 ps func, +197.4 ps shift | +51.4 ps func, +197.4 ps shift |
-| Hold, FF, 10 ps | slack >= 0 | +7.2 ps | +7.3 ps | +7.3 ps |
-| Power, workload (estimate on the register files' typical-only views) | base <= 110 mW; each ECO revision >= 60 mW below its release 2.0 figure | 101.3 mW (172.4 in R25) | 101.3 mW (172.4 in R26) | 101.3 mW (172.4 in R27) |
-| Hold cells in the final DEF (`make hold-report`) | <= 6,000, of which <= 1,500 on SI pins | 5,166, 346 on SI (13,575 and 9,316 in R25) | 5,167, 347 on SI | 5,169, 348 on SI |
-| Cell area | base <= 12,400 um2 | 12,287.0 um2 (12,764.6 in R25) | 12,311.1 um2 | 12,316.1 um2 |
-| Wire length | <= 1% above the revision's release 2.0 figure | 581,613 um, +0.38% | 586,231 um, +0.24% | 587,018 um, +0.23% |
-| Register-file clock pins | release 2.0 arrival within a few ps at SS and FF | open: -20.2 to +26.4 ps at SS, -16.7 to +17.7 ps at FF | as the base | as the base |
-| Clock insertion, skew (sign-off, SS) |  | 207 ps, 48.0 ps (196 ps, 39.8 ps in R25) | 207 ps, 48.0 ps | 207 ps, 48.0 ps |
-| Clock skew, own check | <= 100 ps | 89.0 ps SS, 61.3 ps FF | 89.1 ps SS, 61.4 ps FF | 89.1 ps SS, 61.4 ps FF |
-| Write lines per 1,000 cycles | >= 950 | 1,000 | 1,000 | 1,000 |
-| Read lines per 1,000 cycles (4 KB reads) | >= 950 | 1,000 | 1,000 | 1,000 |
-| Back-to-back 64-byte reads at L = 31 | >= 950 | 1,000 | 1,000 | 1,000 |
-| Mixed reads and writes, write latency 8 | 128,000 / (131 + 8) = 921 (spec. 9.12) | 921 | 921 | 921 |
-| Read header to first REQ flit | <= 11 cycles | 8 | 8 | 8 |
+| Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +124.9 ps func, +250.9 ps shift | +78.4 ps func, +235.7 ps shift | +78.4 ps func, +234.3 ps shift |
+| Hold, FF, 10 ps | slack >= 0 | +8.0 ps | +8.0 ps | +8.0 ps |
+| Power, workload | base <= 110 mW; each ECO revision >= 60 mW below its release 2.0 figure | open: no figure, the workload run fails on the read rate (101.3 mW in release 2.1) | open, as the base | open, as the base |
+| Static IR drop, 3 mW per macro | <= 2% per rail | open: no figure, as power (0.77% in release 2.1) | open, as the base | open, as the base |
+| Hold cells in the final DEF (`make hold-report`) | <= 6,000, of which <= 1,500 on SI pins | 4,530, 258 on SI (5,166 and 346 in release 2.1) | 4,533, 260 on SI | 4,537, 263 on SI |
+| Cell area | base <= 12,400 um2 | 12,244.4 um2 (12,287.0 in release 2.1) | 12,270.4 um2 | 12,274.9 um2 |
+| Wire length | <= 1% above the revision's release 2.0 figure | 582,599 um, +0.55% | 587,996 um, +0.54% | 588,834 um, +0.54% |
+| Register-file clock pins | release 2.0 arrival within a few ps at SS and FF | open: -18.6 to +15.5 ps at SS, -13.1 to +10.3 ps at FF | as the base | as the base |
+| Clock insertion, skew (sign-off, SS) |  | 198 ps, 36.5 ps | 198 ps, 36.6 ps | 198 ps, 36.6 ps |
+| Clock skew, own check | <= 100 ps | 72.0 ps SS, 46.1 ps FF | 72.0 ps SS, 46.2 ps FF | 72.0 ps SS, 46.2 ps FF |
+| Write lines per 1,000 cycles | >= 950 | 1,000 (printed by the workload run, which fails) | 1,000 | 1,000 |
+| Read lines per 1,000 cycles, 4 KB reads at L = TRACKER_ENTRIES | >= 950 | open: 896 at L = 35 (889 in the phases run) | open: 896 | open: 896 |
+| Back-to-back 64-byte reads at L = TRACKER_ENTRIES | >= 950 | open: 896 at L = 35 | open: 896 | open: 896 |
+| Reads at 64 tracker entries (own case, RTL) | >= 950 at L = 60, the bound the design reaches | 1,000 at L = 60; 941 and 940 at L = 64 | as the base | as the base |
+| Mixed reads and writes, write latency 8 | 128,000 / (131 + 8) = 921 (spec. 9.12) | open: 871 at L = 35 | open: 871 | open: 871 |
+| Read header to first REQ flit | <= 11 cycles | 8 (printed by the workload run, which fails) | 8 | 8 |
+| Core reset with a TLP in transfer, completer ID over a core reset (own cases) | every request answered, `pcie_rx_ready` up within 32 cycles, read start <= 11 cycles | pass | pass | pass |
 | Ready read's REQ with one REQ credit every 8 cycles, younger writes arriving | first credit + 4 cycles (interface spec. 6.9) | 8 cycles after its Comp, bound 8 | as the base | as the base |
-| Static IR drop, 3 mW per macro | <= 2% per rail | 0.77% (5.4 mV) | 0.77% (5.4 mV) | 0.77% (5.4 mV) |
 | DRC, LVS | no class beyond a stock block's | 0 new markers, LVS clean | 0 new markers, LVS clean | 0 new markers, LVS clean |
 | Die area | <= 30,262 um2 | 30,250 um2 | 30,250 um2 | 30,250 um2 |
-| Utilization at the floorplan | 48% (own check: 47 to 50%) | 48.17% | as the base | as the base |
-| Cells | about 52,000 (estimate) | 58,324 synthesized, 71,009 routed | 60,346 synthesized, 71,216 routed | 60,469 synthesized, 71,265 routed |
-| ECO cells added, resized, moved | <= 400 over both ECOs | n/a | 207, 0, 0 | 256, 0, 0 |
-| SLVT share of cells | <= 25% | 2.9% routed, 2.0% synthesized | 3.1% routed, 2.3% synthesized | 3.1% routed, 2.6% synthesized |
+| Utilization at the floorplan | 48% (own check: 47 to 50%) | 48.32% | as the base | as the base |
+| Cells | about 52,000 (estimate) | 58,860 synthesized, 70,673 routed | 60,281 synthesized, 70,885 routed | 60,534 synthesized, 70,927 routed |
+| ECO cells added, resized, moved | <= 400 over both ECOs | n/a | 212, 0, 0 | 254, 0, 0 |
+| SLVT share of cells | <= 25% | 4.1% routed, 2.6% synthesized | 4.3% routed, 3.0% synthesized | 4.3% routed, 3.2% synthesized |
 | Equivalence with the RTL | proved | proved (sign-off and own check) | proved against the patched RTL | proved against the patched RTL |
 | Frozen clock tree, placement, pins, outline | unchanged | n/a | held, no change | held, no change |
 | RO writes behind a slow Comp, per 1,000 cycles | ECO 1: >= 900 with RO_ENABLE set | n/a | 955 set, 295 clear | 955 set, 295 clear |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.5% and 99.2%; 28 and 19 | 99.5% and 99.2%; 28 and 19 | 99.5% and 99.2%; 28 and 19 |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | open: no figure, the workload run fails (99.5% and 99.2%; 28 and 19 in release 2.1) | open | open |
 
-The power figure is the sign-off's, from its own simulation of the
-workload, and counts each register file at the 3 mW of the specification
-beside what its view charges. The views are typical only and charge one
-flat energy per clock edge, so the figure and its saving are estimates on
-those views, not measurements (specification, section 8.5). The records of
-every run are in `runs/`; `runs/r28_r33_release21.rst` gives release 2.0
-beside release 2.1, the hold-cell report of each revision before and after,
-the hold paths behind the hold cells, the wire by net class and the worst
-paths of each revision.
+The read-rate requirement is one line per cycle while the fabric read
+latency stays within the tracker entry count. Each read holds its tracker
+entry for about L + 4 cycles, so the design reaches one line per cycle only
+up to L = TRACKER_ENTRIES - 4, and even a hold of L + 2 cycles, with one
+register at each CHI port, would stay below 950 at L = TRACKER_ENTRIES for
+every entry count below 38 (interface specification, section 8;
+specification, section 9.9; design review, DR-07). The records of every
+run are in `runs/`; `runs/r34_r36_core_reset_slots.rst` gives the defects,
+the layouts on the way and release 2.1 beside release 2.2.
 
 ## Open items
 
-`signoff/pending` holds one row, a target of the project's own that the
-sign-off does not judge:
+`tb/pending`, the bench's pending list, holds the items that the sign-off
+judges and the design misses, and one row of the project's own:
 
+- Reads at a fabric read latency equal to the tracker entry count: the
+  workload run (896 lines per 1,000 cycles for 4 KB and 64-byte reads, 871
+  mixed), the phases run (889), and the goals `bench_rd_lines_per_kcycle`
+  and `bench_rd64_lines_per_kcycle`.
+- What the sign-off takes only from a workload run that passes, or repeats
+  from it: the netlist simulations of the workload and phases runs, coverage,
+  mutants, the workload's power and static drop, and the goals
+  `bench_wr_lines_per_kcycle` and `bench_read_latency_cycles`, which the run
+  still prints as 1,000 and 8.
 - The register-file clock pins do not keep their release 2.0 arrival
-  within a few ps. On the base they move by -20.2 to +26.4 ps at SS (median
-  +5.9 ps, 11 of 36 within 5 ps) and by -16.7 to +17.7 ps at FF (median
-  +4.7 ps). Each gate's last stage is about 10 ps faster than the buffer it
-  replaces, but the tree above it is rebuilt on the new placement and no
-  tree of three brought every pin back: the builder's own slew aim, the
-  45 ps aim of release 2.0's tree (released) and gates moved to the
-  leaf-buffer net whose estimated arrival matched release 2.0's. The
-  project's clock check passes (skew at most 89.0 ps against 100 ps), and
-  the hold cells on macro inputs fell from 2,071 to 1,992.
+  within a few ps: on the base they move by -18.6 to +15.5 ps at SS (median
+  +0.4 ps, 12 of 36 within 5 ps) and by -13.1 to +10.3 ps at FF (median
+  +0.9 ps, 22 within 5 ps). The tree is built again on each new placement.
+  The project's clock check passes (skew at most 72.0 ps against 100 ps),
+  and the hold cells on macro inputs are 1,524 against 2,071 in release 2.0.
 
-Every check of the sign-off and every other own check passes. Each run
-stands in `runs/runs.rst`. Below are the figures that are held to a derived
-bound and the known weaknesses:
-
-- The mixed read and write figure is 921 lines per 1,000 cycles. The review's
-  950 (DR-09) is above the bound that the ordering rule "a read waits for the
-  Comp of older writes" sets at the bench's write latency of 8 cycles,
-  128,000 / (131 + 8) = 921 (specification, section 9.12), so the bench holds
-  the figure to that bound, and DR-09's own fault has its own check.
 - Known weaknesses, none of them failing a check:
-  - The workload power, 101.3 mW on every revision, is an estimate: the
-    register files' views are typical only and charge one flat energy per
-    clock edge (design review, DR-53).
+  - Release 2.1's workload power, 101.3 mW on every revision, was an
+    estimate: the register files' views are typical only and charge one
+    flat energy per clock edge (design review, DR-53). Release 2.2 has no
+    power figure (above).
+  - A read that stops at the queue head after 16 lines lets later posted
+    TLPs pass the rest of it, so a write to a line that the read has not
+    yet reached may be seen by it. The interface specification, section
+    6.4, states when the order is free; the bench judges that condition
+    while a CfgRd0 owes its completion, and no run holds both side entries
+    through COMPLETER_ID changes.
   - The bench cannot tell a gated read port from an ungated one. Assertions
     at the four consumers of read data hold that each uses its data only in
     the cycle after its own port's enable, and a fault case that drops one
     read enable fails the bench on one of them, but no cover counts were
     collected, so how often each consumer's rule is exercised is not shown.
-  - Hold at the fast corner has 7.2 ps of slack in the base and 7.3 ps in
-    the ECO revisions, and both hold and the static drop rest on the
-    register files' typical-only views.
-  - Hold cells on D pins rose from 1,777 to 2,394: the median skew on those
-    paths is that of release 2.0 (18.2 ps against 19.4 ps), but twice as
-    many short register paths cross to a later leaf of the rebuilt tree; no
-    single cause in the tree was found. The median slack behind the hold
-    cells is 24 to 36 ps against the 8 ps margin, since each is the
-    smallest cell that clears it.
-  - The revision with both ECOs keeps 4 hold cells without a load, left on
-    nets that ECO 2 rewired; they draw leakage only.
-  - The clock skew of the rebuilt tree is larger than release 2.0's (89.0
-    against 71.7 ps at SS on clk_pcie), within the clock check's 100 ps.
+  - Hold at the fast corner has 8.0 ps of slack in the base, 8.0 ps in
+    the ECO revisions, and hold rests on the register files' typical-only
+    views.
+  - Hold cells on D pins are 2,455 on the base, against 1,777 in release
+    2.0 and 2,394 in release 2.1; twice as many short register paths as in
+    release 2.0 cross to a later leaf of the rebuilt tree, and no single
+    cause in the tree was found.
   - A home that sends a PCrdGrant with no RetryAck behind it keeps one
     tracker entry out of use until a core reset (interface specification,
     section 6.5).
@@ -216,6 +220,9 @@ bound and the known weaknesses:
     link control's quiet-cycle count (never reaches a wrap) and the split
     engine's end-of-packet flag on a lost cut (rewritten before it is read
     again). These bench checks were not part of the release run.
+  - The DEF-based scan tracers of the floorplan check and the ECO stages
+    followed only BUF, INV and HB cells until this release; timing repair
+    may also put a CKINVDC cell on a scan link (one on the base).
 - Review findings and the runs that cover them are in `doc/design_review.rst`.
 
 ## Building
@@ -238,10 +245,12 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make handoff-eco1`, `make handoff-eco` | Hand-off views of an ECO revision |
 | `make hold-report` | Hold cells of a final DEF by the pin they feed, against 6,000 and 1,500 on SI pins (`REVISION=` as for the checks) |
 | `make hold-paths` | Clock arrivals and hold constraints of the hold paths behind the hold cells, at FF |
+| `make check-core-reset`, `make check-read-rate` | The core reset cases and the read rate at 35 and 64 tracker entries, in the simulator (`REVISION=` as for the checks) |
 | `make scan-table` | The integration notes' chain table, from the scan trace of the base's final netlist |
 
 The project's own checks are `check-floorplan`, `check-resets`, `check-link`,
-`check-xprop`, `check-scan`, `check-clocks`, `check-handoff`, the hold-cell
+`check-xprop`, `check-scan`, `check-clocks`, `check-handoff`, the core reset
+and read rate cases (`check-core-reset`, `check-read-rate`), the hold-cell
 report (`hold-report`) and the equivalence of the final netlist
 (`equiv-final`); each has a `-bad` target that shows it failing on a bad
 input (`check-hold-report-bad` for the report), except the equivalence
