@@ -113,9 +113,20 @@ that pass, and its netlist simulations repeat the failing runs. The other
 
 R35 and R36 ran with the pending rows above in place; every item that fails
 in them is one of those rows, and frozen (clock tree, placement, pins and
-outline of the base) passes in both. R34 was not run again for lack of time,
-so the base's verdict with those rows and the fault case's new run is not
-shown by a run; its other 21 checks passed.
+outline of the base) passes in both. R34 was not run again whole for lack of
+time. R37 ran on the same base layout with the rows in place and ``--only``
+the checks that R34 failed::
+
+  R37: PASS  faults       8 of 8 items passed
+       OPEN  bench, coverage, mutants, gatesim, power, ir
+       ERROR goals        0 of 5 items passed (die_area_um2 is measured by the
+                          size check, which --only left out; the other four are
+                          pending rows)
+       SIGNOFF FAIL orcasta_iob (not signed off): 1 passed; failed: goals
+
+So every item that R34 failed is open on a pending row or passes, except
+the die-area goal, which R34 itself met (30,250 um2) and which R37 did not
+measure.
 
 Before and after
 ----------------

@@ -75,7 +75,10 @@ that pass, and repeats the failing runs on the netlists. Those items stand
 in `tb/pending`. R35 and R36 give SIGNOFF OPEN with 22 checks passed each,
 open only bench, coverage, mutants, gatesim, power, ir and goals. R34 ran
 before those rows and the fault case's new run were written and gave
-SIGNOFF FAIL on those items alone, with its other 21 checks passed. The
+SIGNOFF FAIL on those items alone, with its other 21 checks passed; R37,
+`--only` those checks on the same layout with the rows in place, passed
+faults (8 of 8) and left the others open, apart from the die-area goal,
+which only the size check that it left out measures. The
 project's own checks pass on all three layouts: floorplan (48.32% at the
 floorplan, the scan items on each final DEF, a scan-enable fanout of at
 most 32), reset paths, four-state reset, scan shift of all 16 chains of
