@@ -116,3 +116,5 @@ fabric read latency equal to the tracker entry count. Each is a whole
 sign-off with ``--record``, one at a time, on the layouts built in the
 project's folder; none signs off, because the workload run misses that
 read rate (``runs/r34_r36_core_reset_slots.rst``).
+R37 is the base's checks that R34 failed, run again ``--only`` with their
+pending rows in place.
