@@ -175,8 +175,8 @@ fails = "bench:run/test=order"
 patch = "tests/cases/fault_rotating_picks.patch"
 fails = "bench:run/test=order"
 
-# The workload run misses the read rate whatever the fault, so the dropped
-# read enable is judged by the core reset run, which its assertion fails
+# The dropped read enable is judged by the core reset run, whose payload
+# read assertion fails on it
 [[fault]]
 patch = "tests/cases/fault_payload_read_dropped.patch"
 fails = "bench:run/test=core_reset"
