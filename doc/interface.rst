@@ -859,9 +859,10 @@ or the data lines owed plus its own lines exceed 112. Each
 completion of section 3.3 counts, and each 64-byte line of read data and the
 data of a CfgRd0 count as a data line. Both are owed until transferred on
 ``pcie_cpl_*``.
-Completion slots are freed as their lines leave on ``pcie_cpl_*``, or, for
-the lines that a Completer Abort replaces or that are discarded after it, as
-the CA is sent. A
+Completion slots are freed as the completion output stage takes their
+lines, or, for the lines that a Completer Abort replaces or that are
+discarded after it, as it takes the CA. The stage holds up to 4 beats, so up
+to 4 slots are free before their lines leave on ``pcie_cpl_*``. A
 descriptor and its side entry are given back when the TLP's last completion
 is formed, and up to 6 formed completions wait for ``pcie_cpl_ready`` without
 them. Completion resources and the non-posted queue hold up only non-posted

@@ -170,7 +170,8 @@ direction alone, and mixed traffic shares one request per cycle.
 ---------------------------------
 
 A read needs completion slots and a completion descriptor. The slots are
-freed only as its lines leave on ``pcie_cpl_*``, and descriptors stop coming
+freed as its lines are read out for ``pcie_cpl_*``, at most 4 lines before
+they leave, and descriptors stop coming
 back once 6 formed completions wait there. The controller may hold
 ``pcie_cpl_ready`` low behind its own posted traffic towards the link. If a
 read then stopped the inbound stream, the posted writes behind it could not
@@ -1096,8 +1097,8 @@ steps the ``clk_core`` phase in 20 steps of 50 ps and passes, with at least
 9.7 Completion slots
 --------------------
 
-A read line holds its completion slot from its split to the transfer of its
-beat. That is 5 cycles to cross the FIFO, 2 to issue, the fabric latency L, 2
+A read line holds its completion slot from its split to the read of its
+beat into the output stage. That is 5 cycles to cross the FIFO, 2 to issue, the fabric latency L, 2
 to capture and write the line, 4 to publish the fill pointer, up to C/64 - 1
 waiting for the rest of its completion of C bytes, and 4 to read the buffer
 and send the beat, about L + 16 + C/64 cycles. The builder waits for every

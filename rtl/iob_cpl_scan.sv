@@ -268,9 +268,9 @@ module iob_cpl_scan
   end
 
   // Lines per completion, less one. Completions stop at 1 KB whatever the
-  // MPS, because each line's slot is held until its whole completion has
-  // left, and a longer completion would hold them too long for full-rate
-  // reads.
+  // MPS, because each line's slot is held until its whole completion is
+  // read out for pcie_cpl_* (at most 4 lines before they leave), and a
+  // longer completion would hold them too long for full-rate reads.
   logic [5:0] mps_mask;
 
   always_comb begin
