@@ -918,8 +918,8 @@ listed below.
      - Lines replaced by a Completer Abort never leave on ``pcie_cpl_*``, so
        by the text their slots would never be freed.
      - The slots of lines that a CA replaces, or that are discarded after
-       it, are freed as the CA is sent (interface specification, section
-       6.4).
+       it, are freed as the completion output stage takes the CA (interface
+       specification, section 6.4).
      - ``core_reset`` and ``errors`` runs of the bench.
      - Pass.
    * - DR-61
