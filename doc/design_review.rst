@@ -129,8 +129,8 @@ run is marked as such.
        64 entries.
      - Open. 896 lines per 1,000 cycles at L = 35 for 4 KB and 64-byte reads
        (889 in ``phases``), 793 at L = 40 and 543 at L = 60; 941 and 940 at
-       L = 64 with 64 entries. 1,000 up to L = TRACKER_ENTRIES - 4. The runs
-       and goals stand in the bench's pending list.
+       L = 64 with 64 entries. 1,000 up to L = TRACKER_ENTRIES - 4. The read
+       goals at L = TRACKER_ENTRIES stand in the bench's pending list.
    * - DR-08
      - Major
      - Four 16-byte reads to one line each wait for the previous one, so the

@@ -1275,9 +1275,18 @@ L = TRACKER_ENTRIES the descriptors alone would allow about
 entries, and the tracker's lower rate binds first.
 
 The workload run prints the figures as ``FIGURE wr_lines_per_kcycle N``,
-``FIGURE rd_lines_per_kcycle N``, ``FIGURE rd64_lines_per_kcycle N`` and
-``FIGURE read_latency_cycles N``, and the mixed phase as
-``FIGURE mixed_lines_per_kcycle N``.
+``FIGURE rd_lines_per_kcycle N``, ``FIGURE rd64_lines_per_kcycle N``,
+``FIGURE rd_mps_min_lines_per_kcycle N`` (the least of 4 KB reads at MPS 1, 2
+and 4 KB) and ``FIGURE read_latency_cycles N``, and the mixed phase as
+``FIGURE mixed_lines_per_kcycle N`` with its bound as
+``FIGURE mixed_bound_lines_per_kcycle N``. The phases run prints the least
+read rate over the ``clk_core`` phases as
+``FIGURE phase_min_rd_lines_per_kcycle N`` and the rate of its reads after
+them as ``FIGURE phases_rd_lines_per_kcycle_at_entries N``. The read figures
+are taken at L = TRACKER_ENTRIES and judged against the table above by the
+sign-off's goals; a run fails only where a read rate leaves the tracker's own
+bound, at least 95% of 1,000 x TRACKER_ENTRIES / (L + 4.5) and at most 5%
+above 1,000 x TRACKER_ENTRIES / L.
 
 *ECO revision.* Relaxed writes keep the write rate when an older write waits
 long for its Comp. The bench writes one line to home B, whose Comp the home
