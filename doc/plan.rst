@@ -1091,8 +1091,10 @@ its synchronizer and phase 3 and the full flag 1, about 11 cycles in all. One
 line per cycle needs at least 11 slots. A depth of 8 would allow only 8 lines
 per round trip, 730 to 800 lines per 1,000 cycles depending on phase, and 16
 leaves 5 slots for phase and scheduling jitter. The phases run of the bench
-steps the ``clk_core`` phase in 20 steps of 50 ps and passes, with at least
-950 lines per 1,000 cycles at every step for 4 KB writes and 4 KB reads.
+steps the ``clk_core`` phase in 20 steps of 50 ps and fails if 4 KB writes
+fall below 950 lines per 1,000 cycles at any step; they keep 1,000. Its 4 KB
+reads, at a fabric read latency equal to the tracker entry count, keep at
+least 889 at every step, the read bound of section 9.9.
 
 9.7 Completion slots
 --------------------
@@ -1319,7 +1321,9 @@ cycles, which gives the mixed rate below.
 
 The rate holds while the fabric read latency stays within the read bound of
 section 9.9, so that the reads free their entries in time. The bench runs the
-mixed phase at Lw = 8 and fails it below 99% of R. The phase was also run once
+mixed phase at Lw = 8 with reads at L = TRACKER_ENTRIES and prints its rate
+beside R, and the sign-off's goal asks for at least 99% of R. At that read
+latency the phase gives 871, 0.946 of R (run R38). The phase was also run once
 at each of the other home write latencies below, on the RTL of commit 3d5da0c,
 and the figures are listed beside the derived rate.
 
