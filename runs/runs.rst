@@ -44,6 +44,13 @@ R30   6123f43  record, ECO 1+2     +51.4     0          +7.3    0         0     
 R31   08f2ce9  release, base       +60.3     0          +7.2    0         0      57.8%   r28_r33_release21.rst
 R32   08f2ce9  release, ECO 1      +51.4     0          +7.3    0         0      57.9%   r28_r33_release21.rst
 R33   08f2ce9  release, ECO 1+2    +51.4     0          +7.3    0         0      57.9%   r28_r33_release21.rst
+R34   009739a  sign-off, --record  +124.9    0          +8.0    2         0      57.7%   r34_r36_core_reset_slots.rst
+R35   f1f7337  ECO 1, --record     +78.4     0          +8.0    n/a       0      57.8%   r34_r36_core_reset_slots.rst
+R36   f1f7337  ECO 1+2, --record   +78.4     0          +8.0    n/a       0      57.8%   r34_r36_core_reset_slots.rst
+R37   5273816  base, --only        n/a       n/a        n/a     n/a       n/a    n/a     r34_r36_core_reset_slots.rst
+R38   10577fb  record, base        +124.9    0          +8.0    2         0      57.7%   r38_r40_release22_measured.rst
+R39   10577fb  record, ECO 1       +78.4     0          +8.0    n/a       0      57.8%   r38_r40_release22_measured.rst
+R40   10577fb  record, ECO 1+2     +78.4     0          +8.0    n/a       0      57.8%   r38_r40_release22_measured.rst
 ====  =======  ==================  ========  =========  ======  ========  =====  ======  ===================================
 
 R01's slack is the synthesis estimate with ideal clocks and wires by
@@ -118,3 +125,15 @@ project's folder; none signs off, because the workload run misses that
 read rate (``runs/r34_r36_core_reset_slots.rst``).
 R37 is the base's checks that R34 failed, run again ``--only`` with their
 pending rows in place.
+
+R38 to R40 are the whole sign-offs of release 2.2 again, with ``--record``,
+after the testbench came to print the read figures at L = TRACKER_ENTRIES
+and fail only outside the tracker's own bound, with six goals judging those
+figures: ``make signoff`` in a fresh clone of commit 10577fb, which rebuilt
+the layouts of R34 to R36 byte for byte. Each gives SIGNOFF OPEN with 27
+checks passed, open only the six read goals
+(``runs/r38_r40_release22_measured.rst``). The base's global route of R34
+to R40 ends with 2 gcell edges over their adjusted capacity by 2 tracks,
+all with free tracks, and detailed routing ends with no violation; the ECO
+stages route incrementally on the base's routing and give no overflow
+figure.
