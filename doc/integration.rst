@@ -263,7 +263,7 @@ on ``clk_pcie`` and six on ``clk_core``. Chain i runs from ``scan_in[i]`` to
 the order of the mean x position of their flip-flops, so the clocks do not
 take contiguous ranges of ``scan_in``. The chains are stitched on the built
 clock tree, so their order follows the tree's leaves rather than a stripe of
-the die. The chains of the release 2.2 base (run R34), as traced in its
+the die. The chains of the release 2.2 base (run R38), as traced in its
 final netlist, are listed below. An inverting chain shifts out the
 complement of what it shifted in. The ECO revisions add one flop to a
 shortest chain of its clock, between two of its flops. A new layout can
@@ -294,17 +294,15 @@ The block's static IR drop limit is 2% per rail, counting 3 mW for each of the
 18 macros. This is the block's own share. The drop of the chip grid up to the
 block's M9 supply pins adds to it and must be budgeted at the chip level.
 
-Release 2.2 has no workload power figure, because the sign-off takes the
-activity only from a workload run that passes, and the workload run misses
-the read rate at a fabric read latency equal to the tracker entry count
-(interface specification, section 8). The workload power of release 2.1 was
-101.3 mW on the base and on each ECO revision (runs R28 to R33), against
-172.4 mW in release 2.0: 47.3 mW in the
-instances, of which 28.9 mW in the register files' views, and 54 mW for the
-18 register files at 3 mW each. Each register-file clock pin is clocked only
-in cycles in which its port reads or writes (specification, sections 4.3 and
-8.5). The register files' views are typical only and charge one flat energy
-per clock edge, so this figure is an estimate, not a measurement of a
+The workload power of release 2.2 is 100.3 mW on the base and on each ECO
+revision (runs R38 to R40), against 101.3 mW in release 2.1 and 172.4 mW in
+release 2.0: 46.3 mW in the instances, of which 27.8 mW in the register
+files' views, and 54 mW for the 18 register files at 3 mW each. The static
+IR drop of that workload is 0.76% (5.3 mV) at worst on either rail, against
+the limit of 2%. Each register-file clock pin is clocked only in cycles in
+which its port reads or writes (specification, sections 4.3 and 8.5). The
+register files' views are typical only and charge one flat energy per clock
+edge, so the power figure is an estimate, not a measurement of a
 characterized macro, and a chip power budget should carry the register
 files' own figures once they exist. The power at a workload with busier
 ports rises by up to 2.69 mW for each port that is busy in every cycle.
@@ -338,7 +336,7 @@ SPEF            Extracted parasitics of the routed block
 SDC             Constraints of the ``func`` and ``shift`` modes
 =============== ==============================================================
 
-The views of release 2.2 are those built for runs R34 to R36 and checked for
+The views of release 2.2 are those built for runs R38 to R40 and checked for
 the base, ECO 1 and both ECOs; the LEF abstract is 137.808 um by 219.510 um,
 as in release 2.0. The netlists
 carry the chains of section 7, and the macro clock pins are driven by their

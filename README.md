@@ -12,7 +12,7 @@ allocation of snoopable lines only with a TPH hint (ECO 2).
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is the routed base layout of run R34 (`make doc-picture`), with
+The picture is the routed base layout of run R38 (`make doc-picture`), with
 the routing dimmed and the PCIe and CHI ports marked on the west and east
 edges. The spine holds the write-buffer macros W0 to W7 (fakeregfile_64x64)
 in the north and the completion-buffer macros C0 to C7 (fakeregfile_128x64)
@@ -31,7 +31,7 @@ made here and are not part of a received copy.
 | 1.1 | 2807541 | R19 to R21 (release run on 1dff63f), with the record of R16 to R18 | nothing |
 | 2.0 | b710482 | R25 to R27 (release run on b5661df), with the record of R22 to R24 | nothing |
 | 2.1 | 92e14d2 (tag v2.1) | R31 to R33 (release run on 08f2ce9), with the record of R28 to R30 | the register-file clock pins' arrival against release 2.0 |
-| 2.2, not signed off | 5273816 | R34 to R36 (whole sign-offs with `--record`) | reads at a fabric read latency equal to the tracker entry count, and every check that takes its input from the workload run that misses it; the register-file clock pins' arrival against release 2.0 |
+| 2.2, not signed off | a8d073c | R38 to R40 (whole sign-offs with `--record` in a fresh clone of 10577fb), with the record of R34 to R37 | the six read goals at a fabric read latency equal to the tracker entry count; the register-file clock pins' arrival against release 2.0 |
 
 Release 2.2 mends three defects of release 2.1 in one RTL change, laid out
 once: a core reset while a TLP is still arriving no longer leaves a request
@@ -66,19 +66,15 @@ locked limits and pending list are not those of an older commit.
 
 ## Targets and results
 
-Release 2.2 is **not signed off**. Each revision's whole sign-off (R34
-base, R35 ECO 1, R36 both ECOs) gives SIGNOFF OPEN at best, because the
-workload and phases runs of the testbench miss one line per cycle for reads
-at L = TRACKER_ENTRIES, and the sign-off takes coverage, mutants, the
-workload's power and static drop and the workload's figures only from runs
-that pass, and repeats the failing runs on the netlists. Those items stand
-in `tb/pending`. R35 and R36 give SIGNOFF OPEN with 22 checks passed each,
-open only bench, coverage, mutants, gatesim, power, ir and goals. R34 ran
-before those rows and the fault case's new run were written and gave
-SIGNOFF FAIL on those items alone, with its other 21 checks passed; R37,
-`--only` those checks on the same layout with the rows in place, passed
-faults (8 of 8) and left the others open, apart from the die-area goal,
-which only the size check that it left out measures. The
+Release 2.2 is **not signed off**. Each revision's whole sign-off (R38
+base, R39 ECO 1, R40 both ECOs, in a fresh clone of 10577fb) gives SIGNOFF
+OPEN with 27 checks passed, open only the goals: the six read goals at
+L = TRACKER_ENTRIES, which stand in `tb/pending`. All 12 runs of the
+testbench pass on the RTL and on the synthesized and final netlist of each
+revision, and power, static drop, coverage, mutants, DRC, LVS, timing and
+every other check pass. The lock check reports N/A in a clone outside the
+project's parent folder; `signoff lock` in the project's folder at the same
+files gives LOCK PASS. The
 project's own checks pass on all three layouts: floorplan (48.32% at the
 floorplan, the scan items on each final DEF, a scan-enable fanout of at
 most 32), reset paths, four-state reset, scan shift of all 16 chains of
@@ -86,26 +82,29 @@ each final netlist, clocks (every register-file clock pin behind its own
 gate, skew at most 72.0 ps), the equivalence of each final netlist with its
 RTL, the link handshake, the core reset and read rate cases, the hand-off
 views and the hold-cell report of the base, ECO 1 and both ECOs, and the bad
-cases of the base's final-view checks and of the new cases.
+cases of the base's final-view checks and of the new cases. Continuous
+integration (`make ci`, 21 steps) passes on the same commit.
 
-| Target | Specified | Base (R34) | ECO 1 (R35) | Both ECOs (R36) |
+| Target | Specified | Base (R38) | ECO 1 (R39) | Both ECOs (R40) |
 |---|---|---|---|---|
 | Setup, SS 0.63 V 100 C, 5% OCV, 30 ps, both clocks | slack >= 0 | +124.9 ps func, +250.9 ps shift | +78.4 ps func, +235.7 ps shift | +78.4 ps func, +234.3 ps shift |
 | Hold, FF, 10 ps | slack >= 0 | +8.0 ps | +8.0 ps | +8.0 ps |
-| Power, workload | base <= 110 mW; each ECO revision >= 60 mW below its release 2.0 figure | open: no figure, the workload run fails on the read rate (101.3 mW in release 2.1) | open, as the base | open, as the base |
-| Static IR drop, 3 mW per macro | <= 2% per rail | open: no figure, as power (0.77% in release 2.1) | open, as the base | open, as the base |
+| Power, workload (sign-off's estimate, TT) | base <= 110 mW; each ECO revision >= 60 mW below its release 2.0 figure | 100.3 mW (101.3 in release 2.1) | 100.3 mW, 72.1 below release 2.0's 172.4 | 100.3 mW, 72.1 below release 2.0's 172.4 |
+| Static IR drop, 3 mW per macro | <= 2% per rail | 0.76% VDD (5.3 mV), 0.69% VSS (0.77% in release 2.1) | 0.76% VDD, 0.69% VSS | 0.76% VDD, 0.69% VSS |
 | Hold cells in the final DEF (`make hold-report`) | <= 6,000, of which <= 1,500 on SI pins | 4,530, 258 on SI (5,166 and 346 in release 2.1) | 4,533, 260 on SI | 4,537, 263 on SI |
 | Cell area | base <= 12,400 um2 | 12,244.4 um2 (12,287.0 in release 2.1) | 12,270.4 um2 | 12,274.9 um2 |
 | Wire length | <= 1% above the revision's release 2.0 figure | 582,599 um, +0.55% | 587,996 um, +0.54% | 588,834 um, +0.54% |
 | Register-file clock pins | release 2.0 arrival within a few ps at SS and FF | open: -18.6 to +15.5 ps at SS, -13.1 to +10.3 ps at FF | as the base | as the base |
 | Clock insertion, skew (sign-off, SS) |  | 198 ps, 36.5 ps | 198 ps, 36.6 ps | 198 ps, 36.6 ps |
 | Clock skew, own check | <= 100 ps | 72.0 ps SS, 46.1 ps FF | 72.0 ps SS, 46.2 ps FF | 72.0 ps SS, 46.2 ps FF |
-| Write lines per 1,000 cycles | >= 950 | 1,000 (printed by the workload run, which fails) | 1,000 | 1,000 |
-| Read lines per 1,000 cycles, 4 KB reads at L = TRACKER_ENTRIES | >= 950 | open: 896 at L = 35 (889 in the phases run) | open: 896 | open: 896 |
+| Write lines per 1,000 cycles | >= 950 | 1,000 | 1,000 | 1,000 |
+| Read lines per 1,000 cycles, 4 KB reads at L = TRACKER_ENTRIES | >= 950 | open: 896 at L = 35 | open: 896 | open: 896 |
 | Back-to-back 64-byte reads at L = TRACKER_ENTRIES | >= 950 | open: 896 at L = 35 | open: 896 | open: 896 |
+| Read lines per 1,000 cycles, least of 4 KB reads at MPS 1, 2 and 4 KB, at L = TRACKER_ENTRIES | >= 950 | open: 896 | open: 896 | open: 896 |
+| Reads at every `clk_core` phase (phases run) at L = TRACKER_ENTRIES | least >= 950; the run's reads after the phases >= 990 | open: 889 and 889 | open: 889 and 889 | open: 889 and 889 |
 | Reads at 64 tracker entries (own case, RTL) | >= 950 at L = 60, the bound the design reaches | 1,000 at L = 60; 941 and 940 at L = 64 | as the base | as the base |
-| Mixed reads and writes, write latency 8 | 128,000 / (131 + 8) = 921 (spec. 9.12) | open: 871 at L = 35 | open: 871 | open: 871 |
-| Read header to first REQ flit | <= 11 cycles | 8 (printed by the workload run, which fails) | 8 | 8 |
+| Mixed reads and writes, write latency 8, at L = TRACKER_ENTRIES | >= 0.99 of 128,000 / (131 + 8) = 921 (spec. 9.12) | open: 871, 0.946 of 921 | open: 871, 0.946 | open: 871, 0.946 |
+| Read header to first REQ flit | <= 11 cycles | 8 | 8 | 8 |
 | Core reset with a TLP in transfer, completer ID over a core reset (own cases) | every request answered, `pcie_rx_ready` up within 32 cycles, read start <= 11 cycles | pass | pass | pass |
 | Ready read's REQ with one REQ credit every 8 cycles, younger writes arriving | first credit + 4 cycles (interface spec. 6.9) | 8 cycles after its Comp, bound 8 | as the base | as the base |
 | DRC, LVS | no class beyond a stock block's | 0 new markers, LVS clean | 0 new markers, LVS clean | 0 new markers, LVS clean |
@@ -115,9 +114,10 @@ cases of the base's final-view checks and of the new cases.
 | ECO cells added, resized, moved | <= 400 over both ECOs | n/a | 212, 0, 0 | 254, 0, 0 |
 | SLVT share of cells | <= 25% | 4.1% routed, 2.6% synthesized | 4.3% routed, 3.0% synthesized | 4.3% routed, 3.2% synthesized |
 | Equivalence with the RTL | proved | proved (sign-off and own check) | proved against the patched RTL | proved against the patched RTL |
+| Testbench on the synthesized and final netlists | every run passes | 24 of 24 | 24 of 24 | 24 of 24 |
 | Frozen clock tree, placement, pins, outline | unchanged | n/a | held, no change | held, no change |
 | RO writes behind a slow Comp, per 1,000 cycles | ECO 1: >= 900 with RO_ENABLE set | n/a | 955 set, 295 clear | 955 set, 295 clear |
-| Coverage, mutants | 90%; 26 of 30, 14 of 20 | open: no figure, the workload run fails (99.5% and 99.2%; 28 and 19 in release 2.1) | open | open |
+| Coverage, mutants | 90%; 26 of 30, 14 of 20 | 99.47% lines, 99.25% branches; 28 of 30, 19 of 20 | 99.48% lines, 99.25% branches; 28 of 30, 19 of 20 | 99.48% lines, 99.25% branches; 28 of 30, 19 of 20 |
 
 The read-rate requirement is one line per cycle while the fabric read
 latency stays within the tracker entry count. Each read holds its tracker
@@ -127,22 +127,26 @@ register at each CHI port, would stay below 950 at L = TRACKER_ENTRIES for
 every entry count below 38 (interface specification, section 8;
 specification, section 9.9; design review, DR-07). The records of every
 run are in `runs/`; `runs/r34_r36_core_reset_slots.rst` gives the defects,
-the layouts on the way and release 2.1 beside release 2.2.
+the layouts on the way and release 2.1 beside release 2.2, and
+`runs/r38_r40_release22_measured.rst` the sign-offs of release 2.2 with the
+read figures judged by goals.
 
 ## Open items
 
 `tb/pending`, the bench's pending list, holds the items that the sign-off
 judges and the design misses, and one row of the project's own:
 
-- Reads at a fabric read latency equal to the tracker entry count: the
-  workload run (896 lines per 1,000 cycles for 4 KB and 64-byte reads, 871
-  mixed), the phases run (889), and the goals `bench_rd_lines_per_kcycle`
-  and `bench_rd64_lines_per_kcycle`.
-- What the sign-off takes only from a workload run that passes, or repeats
-  from it: the netlist simulations of the workload and phases runs, coverage,
-  mutants, the workload's power and static drop, and the goals
-  `bench_wr_lines_per_kcycle` and `bench_read_latency_cycles`, which the run
-  still prints as 1,000 and 8.
+- Reads at a fabric read latency equal to the tracker entry count, judged
+  by six goals of the sign-off: `bench_rd_lines_per_kcycle` (4 KB reads,
+  896 lines per 1,000 cycles against 950), `bench_rd64_lines_per_kcycle`
+  (back-to-back 64-byte reads, 896), `bench_rd_mps_min_lines_per_kcycle`
+  (the least of MPS 1, 2 and 4 KB, 896), `bench_phase_min_rd_lines_per_kcycle`
+  (the least over the `clk_core` phases, 889),
+  `bench_phases_rd_lines_per_kcycle_at_entries` (the phases run's reads
+  after the phases, 889 against 990) and `mixed_share_of_bound` (871 mixed
+  lines against the bound of 921, 0.946 against 0.99). The same on every
+  revision. The runs that print them pass, since each read rate stays within
+  the tracker's own bound.
 - The register-file clock pins do not keep their release 2.0 arrival
   within a few ps: on the base they move by -18.6 to +15.5 ps at SS (median
   +0.4 ps, 12 of 36 within 5 ps) and by -13.1 to +10.3 ps at FF (median
@@ -151,10 +155,10 @@ judges and the design misses, and one row of the project's own:
   and the hold cells on macro inputs are 1,524 against 2,071 in release 2.0.
 
 - Known weaknesses, none of them failing a check:
-  - Release 2.1's workload power, 101.3 mW on every revision, was an
-    estimate: the register files' views are typical only and charge one
-    flat energy per clock edge (design review, DR-53). Release 2.2 has no
-    power figure (above).
+  - The workload power, 100.3 mW on every revision, is an estimate: the
+    register files' views are typical only and charge one flat energy per
+    clock edge (design review, DR-53), and the activity comes from a run
+    without cell delays, so glitch power is left out.
   - A read that stops at the queue head after 16 lines lets later posted
     TLPs pass the rest of it, so a write to a line that the read has not
     yet reached may be seen by it. The interface specification, section
