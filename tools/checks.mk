@@ -214,13 +214,14 @@ check-link-bad: $(LINK_RTL) $(LINK_TB) $(LINK_BAD)
 	fi
 
 # -----------------------------------------------------------------------------
-# Core reset and read rate cases
+# Core reset, read rate and response state cases
 # -----------------------------------------------------------------------------
 
-.PHONY: check-core-reset check-read-rate
+.PHONY: check-core-reset check-read-rate check-response-state
 
-CORE_RESET_TB := tests/cases/core_reset_tb.sv
-READ_RATE_TB  := tests/cases/read_rate_tb.sv
+CORE_RESET_TB     := tests/cases/core_reset_tb.sv
+READ_RATE_TB      := tests/cases/read_rate_tb.sv
+RESPONSE_STATE_TB := tests/cases/response_state_tb.sv
 CASE_MODELS   := $(addprefix tb/,iob_ref_model.sv iob_tlp_source.sv iob_pcie_host.sv \
                    iob_home_model.sv)
 REV_MODELS     = $(if $(filter base,$(REVISION)),$(CASE_MODELS),$(addprefix $(REV_DIR)/src/,$(CASE_MODELS)))
@@ -240,6 +241,19 @@ READ_RATE_RUNS  := entries64_latency60:+latency=60:-pvalue+TRACKER_ENTRIES=64 \
                    entries35_latency31:+latency=31:-pvalue+TRACKER_ENTRIES=35 \
                    entries64_latency64:+latency=64:-pvalue+TRACKER_ENTRIES=64 \
                    entries35_latency35:+latency=35:-pvalue+TRACKER_ENTRIES=35
+
+RESPONSE_STATE_RUNS := dbid_to_read_35:+test=dbid_to_read:-pvalue+TRACKER_ENTRIES=35 \
+                       dbid_again_35:+test=dbid_again:-pvalue+TRACKER_ENTRIES=35 \
+                       compdbid_after_dbid_35:+test=compdbid_after_dbid:-pvalue+TRACKER_ENTRIES=35 \
+                       dbid_while_retried_35:+test=dbid_while_retried:-pvalue+TRACKER_ENTRIES=35 \
+                       dbid_after_grant_35:+test=dbid_after_grant:-pvalue+TRACKER_ENTRIES=35 \
+                       dbid_to_idle_35:+test=dbid_to_idle:-pvalue+TRACKER_ENTRIES=35 \
+                       dbid_to_read_64:+test=dbid_to_read:-pvalue+TRACKER_ENTRIES=64 \
+                       dbid_again_64:+test=dbid_again:-pvalue+TRACKER_ENTRIES=64 \
+                       compdbid_after_dbid_64:+test=compdbid_after_dbid:-pvalue+TRACKER_ENTRIES=64 \
+                       dbid_while_retried_64:+test=dbid_while_retried:-pvalue+TRACKER_ENTRIES=64 \
+                       dbid_after_grant_64:+test=dbid_after_grant:-pvalue+TRACKER_ENTRIES=64 \
+                       dbid_to_idle_64:+test=dbid_to_idle:-pvalue+TRACKER_ENTRIES=64
 
 # case_sim(folder, top, files, runs, bench): one log and status a run. A
 # run's status is 0 only when its run exits 0 and its last line from the
@@ -288,15 +302,27 @@ check-read-rate: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(READ_RAT
 	$(call case_sim,$(CHECKS_DIR)/read_rate,read_rate_tb,$(REV_RTL) $(MACRO_MODELS) $(REV_MODELS) $(READ_RATE_TB),$(READ_RATE_RUNS),read_rate)
 	$(call case_verdict,check-read-rate,$(CHECKS_DIR)/read_rate,$(READ_RATE_RUNS),read_rate)
 
-# Each case fails on a copy of the sources with its mend taken out. A bad
-# run passes only when the case's own verdict is FAIL for the listed run.
-.PHONY: check-core-reset-bad check-read-rate-bad
+check-response-state: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(RESPONSE_STATE_TB)
+	@rm -rf $(CHECKS_DIR)/response_state
+	$(call case_sim,$(CHECKS_DIR)/response_state,response_state_tb,$(REV_RTL) $(MACRO_MODELS) $(REV_MODELS) $(RESPONSE_STATE_TB),$(RESPONSE_STATE_RUNS),response_state)
+	$(call case_verdict,check-response-state,$(CHECKS_DIR)/response_state,$(RESPONSE_STATE_RUNS),response_state)
+
+# Each case fails on a copy of the sources with its mend taken out, or with
+# the fault that it was written for. A bad run passes only when the case's
+# own verdict is FAIL for the listed run.
+.PHONY: check-core-reset-bad check-read-rate-bad check-response-state-bad
 
 CORE_RESET_BAD := tests/cases/fault_abort_waits_for_beats.patch:cut_posted_35 \
                   tests/cases/fault_abort_waits_for_beats.patch:np_payload_35 \
                   tests/cases/fault_completer_id_core_reset.patch:completer_id_35 \
                   tests/cases/fault_np_ready_one_more.patch:stopped_read_35
 READ_RATE_BAD  := tests/cases/fault_read_slots_whole.patch:entries64_latency60
+RESPONSE_STATE_BAD := tests/cases/fault_dbid_any_in_flight.patch:dbid_to_read_35 \
+                      tests/cases/fault_dbid_any_in_flight.patch:dbid_again_35 \
+                      tests/cases/fault_dbid_any_in_flight.patch:compdbid_after_dbid_35 \
+                      tests/cases/fault_dbid_any_in_flight.patch:dbid_while_retried_35 \
+                      tests/cases/fault_dbid_any_in_flight.patch:dbid_after_grant_35 \
+                      tests/cases/fault_dbid_any_in_flight.patch:dbid_to_idle_35
 
 # case_bad(folder, top, runs, bench, patch:run list, target)
 define case_bad
@@ -329,6 +355,9 @@ check-core-reset-bad: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(COR
 
 check-read-rate-bad: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(READ_RATE_TB)
 	$(call case_bad,$(CHECKS_DIR)/read_rate_bad,$(READ_RATE_TB),$(READ_RATE_RUNS),read_rate,$(READ_RATE_BAD),check-read-rate-bad)
+
+check-response-state-bad: $(CHECKS_DIR)/asap7_cells.v $(REV_RTL) $(REV_MODELS) $(RESPONSE_STATE_TB)
+	$(call case_bad,$(CHECKS_DIR)/response_state_bad,$(RESPONSE_STATE_TB),$(RESPONSE_STATE_RUNS),response_state,$(RESPONSE_STATE_BAD),check-response-state-bad)
 
 # -----------------------------------------------------------------------------
 # Hold paths behind hold cells
