@@ -62,13 +62,14 @@ ci:
 # the target.
 SIGNOFF_ARGS ?=
 REV_CHECKS   := check-floorplan check-resets check-xprop check-scan check-clocks equiv-final \
-                check-core-reset check-read-rate
+                check-core-reset check-read-rate check-response-state
 
 # The checks of the base's final views are each seen to refuse a bad copy,
-# and the core reset and read rate cases a copy of the sources without the
-# mend that each case covers
+# the core reset and read rate cases a copy of the sources without the mend
+# that each case covers, and the response state case a copy with the fault
+# that it covers
 BAD_FINAL_CHECKS := check-scan-bad check-floorplan-scan-bad check-clocks-bad check-hold-report-bad \
-                    check-core-reset-bad check-read-rate-bad
+                    check-core-reset-bad check-read-rate-bad check-response-state-bad
 
 signoff: final gds handoff eco1 eco
 	status=0; \

@@ -46,6 +46,8 @@ step "core reset with a TLP in transfer, completer ID over a core reset" make ch
 step "core reset cases fail without their mends" make check-core-reset-bad
 step "read rate at 35 and 64 tracker entries" make check-read-rate
 step "read rate case fails without its mend" make check-read-rate-bad
+step "DBIDResp to an entry in a state that does not expect it" make check-response-state
+step "response state case fails on its fault" make check-response-state-bad
 step "no unknown control output after reset" make check-xprop
 step "reset check fails on a bad input" make check-xprop-bad
 step "scan shift through every chain" make check-scan SCAN_STAGE=placed THREADS=$threads

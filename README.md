@@ -227,6 +227,16 @@ judges and the design misses, and one row of the project's own:
     link control's quiet-cycle count (never reaches a wrap) and the split
     engine's end-of-packet flag on a lost cut (rewritten before it is read
     again). These bench checks were not part of the release run.
+  - The testbench sends DBIDResp only to TxnIDs that name no entry, so a
+    tracker that let an entry in the wrong state take a DBIDResp passes it,
+    and the sign-off's fault and mutant checks judge by the testbench alone.
+    The response state case (`check-response-state`) covers it: each of its
+    six runs fails on a copy of the RTL with every entry in flight and every
+    write without a DBID taking a DBIDResp. Three of them fail first on the
+    STRAY_RESPONSES count and three first on write data sent to a DBID the
+    home never gave. The case times its responses from the home model's own
+    queues, and an entry never used since reset, whose write flag has no
+    reset, is not aimed at.
   - The DEF-based scan tracers of the floorplan check and the ECO stages
     followed only BUF, INV and HB cells until this release; timing repair
     may also put a CKINVDC cell on a scan link (one on the base).
@@ -253,11 +263,13 @@ Every result is rebuilt from the committed files and the installed tools.
 | `make hold-report` | Hold cells of a final DEF by the pin they feed, against 6,000 and 1,500 on SI pins (`REVISION=` as for the checks) |
 | `make hold-paths` | Clock arrivals and hold constraints of the hold paths behind the hold cells, at FF |
 | `make check-core-reset`, `make check-read-rate` | The core reset cases and the read rate at 35 and 64 tracker entries, in the simulator (`REVISION=` as for the checks) |
+| `make check-response-state` | DBIDResp and CompDBIDResp sent to tracker entries in states that do not expect them, at 35 and 64 entries, in the simulator (`REVISION=` as for the checks) |
 | `make scan-table` | The integration notes' chain table, from the scan trace of the base's final netlist |
 
 The project's own checks are `check-floorplan`, `check-resets`, `check-link`,
-`check-xprop`, `check-scan`, `check-clocks`, `check-handoff`, the core reset
-and read rate cases (`check-core-reset`, `check-read-rate`), the hold-cell
+`check-xprop`, `check-scan`, `check-clocks`, `check-handoff`, the core reset,
+read rate and response state cases (`check-core-reset`, `check-read-rate`,
+`check-response-state`), the hold-cell
 report (`hold-report`) and the equivalence of the final netlist
 (`equiv-final`); each has a `-bad` target that shows it failing on a bad
 input (`check-hold-report-bad` for the report), except the equivalence
