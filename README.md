@@ -83,7 +83,11 @@ gate, skew at most 72.0 ps), the equivalence of each final netlist with its
 RTL, the link handshake, the core reset and read rate cases, the hand-off
 views and the hold-cell report of the base, ECO 1 and both ECOs, and the bad
 cases of the base's final-view checks and of the new cases. Continuous
-integration (`make ci`, 21 steps) passes on the same commit.
+integration (`make ci`, 21 steps) passes on the same commit. The response
+state case (`check-response-state`) came after these runs and was not part
+of them: in a fresh clone of commit 2002a28, `make ci` (now 23 steps, with
+an empty HOME) passes with the case and its bad case, and the case passes
+on the RTL of the base, ECO 1 and both ECOs.
 
 | Target | Specified | Base (R38) | ECO 1 (R39) | Both ECOs (R40) |
 |---|---|---|---|---|
